@@ -1,11 +1,6 @@
 # ----------------------------------------------------------------------------
 # coefficients.py  Halfband coefficient generator
 # ----------------------------------------------------------------------------
-"""Design and quantize the halfband filters of the decimation chain.
-
-Run as a script to rewrite the generated SystemVerilog package
-rtl/src_coeff_pkg.sv and print the coefficient tables.
-"""
 import sys
 from pathlib import Path
 
