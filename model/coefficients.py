@@ -63,13 +63,20 @@ def package_text():
     ]
     for name, pairs in (("HB23", HB23), ("HB47", HB47)):
         lines.append(f"  localparam int {name}_PAIRS = {len(pairs)};")
-        body = ", ".join(f"{value}" for value in pairs)
-        lines.append(
-            f"  localparam logic signed [{COEFF_BITS - 1}:0] {name} [{len(pairs)}] = '{{{body}}};"
-        )
-        lines.append("")
     lines.append(f"  localparam logic signed [{COEFF_BITS - 1}:0] CENTRE = {CENTRE};")
     lines.append("")
+
+    # Functions rather than array parameters, which some simulators refuse
+    for name, pairs in (("HB23", HB23), ("HB47", HB47)):
+        function = name.lower() + "_pair"
+        lines.append(f"  function automatic logic signed [{COEFF_BITS - 1}:0] {function}(input int index);")
+        lines.append("    case (index)")
+        for index, value in enumerate(pairs):
+            lines.append(f"      {index:<2}      : return {value:>7};")
+        lines.append(f"      default : return {0:>7};")
+        lines.append("    endcase")
+        lines.append("  endfunction")
+        lines.append("")
     lines.append("endpackage")
     return "\n".join(lines) + "\n"
 

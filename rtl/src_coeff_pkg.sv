@@ -6,11 +6,37 @@
 package src_coeff_pkg;
 
   localparam int HB23_PAIRS = 6;
-  localparam logic signed [17:0] HB23 [6] = '{-22, 317, -1379, 4125, -10882, 40609};
-
   localparam int HB47_PAIRS = 12;
-  localparam logic signed [17:0] HB47 [12] = '{-3, 21, -73, 188, -411, 801, -1441, 2457, -4084, 6895, -12990, 41408};
-
   localparam logic signed [17:0] CENTRE = 65536;
+
+  function automatic logic signed [17:0] hb23_pair(input int index);
+    case (index)
+      0       : return     -22;
+      1       : return     317;
+      2       : return   -1379;
+      3       : return    4125;
+      4       : return  -10882;
+      5       : return   40609;
+      default : return       0;
+    endcase
+  endfunction
+
+  function automatic logic signed [17:0] hb47_pair(input int index);
+    case (index)
+      0       : return      -3;
+      1       : return      21;
+      2       : return     -73;
+      3       : return     188;
+      4       : return    -411;
+      5       : return     801;
+      6       : return   -1441;
+      7       : return    2457;
+      8       : return   -4084;
+      9       : return    6895;
+      10      : return  -12990;
+      11      : return   41408;
+      default : return       0;
+    endcase
+  endfunction
 
 endpackage

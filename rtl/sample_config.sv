@@ -1,0 +1,42 @@
+// ----------------------------------------------------------------------------
+// sample_config.sv  Sample-domain copy of the decimation and step
+// ----------------------------------------------------------------------------
+
+module sample_config (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        load,
+  input  logic [2:0]  decim,
+  input  logic [31:0] step,
+  output logic        bypass,
+  output logic [2:0]  stages,
+  output logic [31:0] step_copy
+);
+
+  logic [2:0] next_stages;
+
+  // DECIM 7 acts as 6
+  always_comb begin
+    if (decim == 3'd7)
+      next_stages = 3'd5;
+    else if (decim == 3'd0)
+      next_stages = 3'd0;
+    else
+      next_stages = decim - 3'd1;
+  end
+
+  // The ring holds DECIM and STEP while its command is in flight, and the
+  // load strobe follows from that command's synchronized request.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bypass    <= 1'b1;
+      stages    <= 3'd0;
+      step_copy <= 32'h4000_0000;
+    end else if (load) begin
+      bypass    <= decim == 3'd0;
+      stages    <= next_stages;
+      step_copy <= step;
+    end
+  end
+
+endmodule
