@@ -137,17 +137,21 @@ module out_fifo (
   // Lane 0 written with word_done belongs to the next word
   assign wrap_entry = write_pointer + {3'd0, commit};
 
-  // The entries have no reset. The read side may be copying an entry when
-  // rst_sample_n asserts, and only learns of the reset two clocks later, so
-  // clearing the entries would hand it a zero word. The pointers alone
-  // decide which entries are readable.
-  always_ff @(posedge write_clk) begin
-    for (int e = 0; e < DEPTH; e++) begin
-      if (lane_enable[0] && (done ? wrap_entry : write_pointer) == 4'(e))
-        entry[e][15:0] <= lane_data[15:0];
-      for (int lane = 1; lane < 4; lane++) begin
-        if (lane_enable[lane] && write_pointer == 4'(e))
-          entry[e][16*lane +: 16] <= lane_data[16*lane +: 16];
+  // The entries clear with rst_sample_n while the read side may be copying
+  // one. The read side stages every copy until such a reset would have been
+  // seen there, so a cleared or changing entry is never presented.
+  always_ff @(posedge write_clk or negedge write_rst_n) begin
+    if (!write_rst_n) begin
+      for (int e = 0; e < DEPTH; e++)
+        entry[e] <= '0;
+    end else begin
+      for (int e = 0; e < DEPTH; e++) begin
+        if (lane_enable[0] && (done ? wrap_entry : write_pointer) == 4'(e))
+          entry[e][15:0] <= lane_data[15:0];
+        for (int lane = 1; lane < 4; lane++) begin
+          if (lane_enable[lane] && write_pointer == 4'(e))
+            entry[e][16*lane +: 16] <= lane_data[16*lane +: 16];
+        end
       end
     end
   end
@@ -175,11 +179,18 @@ module out_fifo (
   // Read side, output domain
   // ==========================================================================
 
-  logic [3:0] write_gray_seen;
-  logic [3:0] write_pointer_seen;
-  logic       read_peer_reset;
-  logic       handshake_blocked;
-  logic [1:0] restart_settle;
+  localparam int STAGING = 3;
+
+  logic [3:0]         write_gray_seen;
+  logic [3:0]         write_pointer_seen;
+  logic               read_peer_reset;
+  logic               handshake_blocked;
+  logic [1:0]         restart_settle;
+  logic               copy;
+  logic [63:0]        staged_word [STAGING];
+  logic [STAGING-1:0] staged_valid;
+  logic [STAGING-1:0] stage_free;
+  logic [STAGING-1:0] stage_load;
 
   for (genvar i = 0; i < 4; i++) begin : g_write_gray_sync
     sync_bit #(.STAGES(3)) u_sync (
@@ -217,20 +228,62 @@ module out_fifo (
       restart_settle <= restart_settle - 2'd1;
   end
 
-  assign read_blocked   = handshake_blocked | read_flush | (restart_settle != 2'd0);
-  assign read_available = (write_pointer_seen != read_pointer) & ~read_blocked;
-  assign read_lost      = read_peer_reset;
+  assign read_blocked = handshake_blocked | read_flush | (restart_settle != 2'd0);
+  assign read_lost    = read_peer_reset;
 
   gray_counter #(.WIDTH(4)) u_read_pointer (
     .clk          (read_clk),
     .rst_n        (read_rst_n),
     .clear        (read_peer_reset),
-    .increment    (read_take),
+    .increment    (copy),
     .count_binary (read_pointer),
     .count_gray   (read_gray)
   );
 
+  // A copy taken as rst_sample_n asserts may hold a cleared or changing
+  // entry. That reset shows on read_peer_reset by the second clock after the
+  // copy, so each copy passes three staging registers before it can be
+  // presented, and every staged word is dropped when the reset is seen.
+  assign copy = (write_pointer_seen != read_pointer) & ~read_blocked & stage_free[0];
+
+  // staging shift with stall
+  assign stage_free[STAGING-1] = ~staged_valid[STAGING-1] | read_take;
+
+  for (genvar s = 0; s < STAGING - 1; s++) begin : g_stage_free
+    assign stage_free[s] = ~staged_valid[s] | stage_free[s+1];
+  end
+
+  assign stage_load[0] = copy;
+
+  for (genvar s = 1; s < STAGING; s++) begin : g_stage_load
+    assign stage_load[s] = staged_valid[s-1] & stage_free[s];
+  end
+
+  always_ff @(posedge read_clk or negedge read_rst_n) begin
+    if (!read_rst_n)
+      staged_valid <= '0;
+    else if (read_peer_reset)
+      staged_valid <= '0;
+    else
+      staged_valid <= stage_load | (staged_valid & ~stage_free);
+  end
+
   // Entries below the synchronized write pointer are stable
-  assign read_data = entry[read_pointer];
+  always_ff @(posedge read_clk or negedge read_rst_n) begin
+    if (!read_rst_n) begin
+      for (int s = 0; s < STAGING; s++)
+        staged_word[s] <= '0;
+    end else begin
+      if (stage_load[0])
+        staged_word[0] <= entry[read_pointer];
+      for (int s = 1; s < STAGING; s++) begin
+        if (stage_load[s])
+          staged_word[s] <= staged_word[s-1];
+      end
+    end
+  end
+
+  assign read_available = staged_valid[STAGING-1] & ~read_blocked;
+  assign read_data      = staged_word[STAGING-1];
 
 endmodule

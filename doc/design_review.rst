@@ -1,0 +1,173 @@
+.. ----------------------------------------------------------------------------
+.. design_review.rst  Review findings on the plan and their cover
+.. ----------------------------------------------------------------------------
+
+=========================
+Tonopah-SRC Design Review
+=========================
+
+1 Findings
+==========
+
+The plan was reviewed against the requirements before any design work, by
+working concrete cases through it. Each finding below has a failing case, a
+severity, the fix taken into the specification and the test or run that
+covers it. The status column says whether that test has run on the design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 30 20 7
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - DR-1
+     - A reset of one FIFO side left the other side reading zero, stale or
+       repeated words.
+     - high
+     - Both sides clear their pointers; the side that is not reset blocks
+       transfers first and clears synchronously, and the read side stages
+       each word for three clocks so a copy disturbed by ``rst_sample_n`` is
+       dropped (specification 4.4).
+     - ``test=resets`` with unread words, ``rst_sample_n`` and a one-period
+       ``rst_out_n``, ready high in the first cycle after release
+     - open
+   * - DR-2
+     - A reset during a stop opened the gate on a disturbed clock.
+     - high
+     - The controller resets into STOPPED and the sample domain waits for a
+       ring restart (specification 4.1).
+     - ``test=stops`` resets during stops, clock halted and pulsing
+     - open
+   * - DR-3
+     - Waiting for a whole word made latency depend on word position (21
+       clocks at D = 4, r = 0.5).
+     - high
+     - Samples are written straight into their FIFO lane; 13 clocks planned.
+     - latency script at D = 2 and 4, r = 0.5, 0.75, 1.0, RTL and netlist
+     - open
+   * - DR-4
+     - The step could not hold r = 0.5 in 32 bits and could load half-written.
+     - high
+     - Unsigned 2.30 step; configuration loaded only at a ring restart
+       commit.
+     - ``test=settings`` at both ends; ``test=stops`` west stop between
+       configuration writes
+     - open
+   * - DR-5
+     - A ring reset cleared a stop bit and opened the output gate.
+     - medium
+     - Stop and restart are handshaked commands; a ring reset leaves the
+       targets' flags.
+     - ``test=resets`` ring reset with both domains stopped
+     - open
+   * - DR-6
+     - A Horner multiply-add did not fit one cycle at ss.
+     - medium
+     - Phase pipeline ahead of the data; three lane stages with one
+       multiplier array each.
+     - placed timing at ss within 5% of the period
+     - open
+   * - DR-7
+     - The sample tree might not reach the east end within 3.5 ns.
+     - medium
+     - East units packed against the bank array; scripted trunk from a central
+       root gate.
+     - trial clock tree at placement, insertion delay and skew script
+     - open
+   * - DR-8
+     - The floorplan did not fit as drawn and the read address pins faced away
+       from the read data.
+     - medium
+     - 595, 1,559 and 595 um regions, 260 um central channel, read address
+       registers beside ``addr1``.
+     - floorplan check in CI; global route overflow
+     - open
+   * - DR-9
+     - CI could not finish in 20 minutes with a flat block of this size.
+     - medium
+     - Independent CI parts run in parallel; CI placement without the
+       timing-driven and routability-driven modes.
+     - CI time of the first full-size landing
+     - open
+   * - DR-10
+     - Two stages wrote one bank in the same clock at D = 64 and 128.
+     - high
+     - Stage s writes only on clocks congruent to 2^(s-1) - 1 modulo 2^s,
+       with a write register and forwarding.
+     - one-write assertion in ``history_bank``; bit-exact D = 16 to 128 over
+       1,000 frames of D = 128
+     - open
+   * - DR-11
+     - The last stage's slot split, partial sum and rotation were wrong.
+     - medium
+     - Split by pairs, own partial sum, rotation by output count modulo 12.
+     - impulse and random bit-exact runs at D = 8, 16 and 128
+     - open
+   * - DR-12
+     - The discarded-word count could not cross correctly.
+     - medium
+     - Gray count in the sample domain, synchronized into the ring domain.
+     - ``test=backpressure`` with an output stop of 1,000 clocks
+     - open
+
+2 Second Review
+===============
+
+A second reading of the plan against the requirements found the cases below.
+Each is answered in the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 30 20 7
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - SR-1
+     - A left-over acknowledge from a ring stop let the converter disturb the
+       clock while the gate was open during a restart.
+     - high
+     - The acknowledge falls before the gate opens, only at an edge with no
+       request, and the gate opens only if none has appeared
+       (specification 4.1).
+     - ``test=stops`` request raised while the acknowledge is high, clock
+       disturbed right after
+     - open
+   * - SR-2
+     - An asynchronous pointer clear in the running FIFO side could present a
+       stale word.
+     - high
+     - The running side blocks first and clears synchronously; three-flop
+       pointer synchronizers (specification 4.4).
+     - ``test=resets``; crossings check
+     - open
+   * - SR-3
+     - Overlapping stops or a sample reset restarted with the wrong D and step.
+     - medium
+     - Configuration loaded at the ring restart commit; the sample domain
+       stays stopped after its reset until a ring restart.
+     - ``test=stops`` overlapping stops with a configuration change;
+       ``test=resets``
+     - open
+   * - SR-4
+     - ``smp_stop_ack`` seemed to have 0.26 ns for its flop and buffer.
+     - medium
+     - None needed: port budgets count from the mean clock arrival at the
+       registers, so the flop keeps about 3.7 ns.
+     - sign-off port timing of ``smp_stop_ack`` at ss
+     - open
+   * - SR-5
+     - A ring command during a recalibration changed controller state on
+       runt pulses.
+     - medium
+     - Every register a command can change is disabled while
+       ``smp_stop_req`` is high.
+     - ``test=stops`` ring commands while the clock is stopped
+     - open
