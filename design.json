@@ -69,6 +69,7 @@
   "bench": {
     "top": "tonopah_src_tb",
     "files": [
+      "tb/src_reference_model_pkg.sv",
       "tb/tonopah_src_tb.sv"
     ],
     "inc": [],
