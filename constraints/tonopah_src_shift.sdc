@@ -1,0 +1,147 @@
+# ----------------------------------------------------------------------------
+# tonopah_src_shift.sdc  Scan shift mode constraints
+# ----------------------------------------------------------------------------
+
+source /opt/signoff/sdc.tcl
+
+# ============================================================================
+# Clocks
+# ============================================================================
+
+set sample_period  40.000
+set output_period  40.000
+set ring_period    40.000
+
+create_clock -name clk_sample -period $sample_period [get_ports clk_sample]
+create_clock -name clk_out    -period $output_period [get_ports clk_out]
+create_clock -name clk_ring   -period $ring_period   [get_ports clk_ring]
+
+set_clock_uncertainty -setup 1.200 [all_clocks]
+set_clock_uncertainty -hold  0.050 [all_clocks]
+
+# ============================================================================
+# Test controls
+# ============================================================================
+
+# Shift mode holds scan enable and the reset bypass on
+set_case_analysis 1 [get_ports {test_mode scan_en}]
+
+# ============================================================================
+# Environment
+# ============================================================================
+
+set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
+set_load 0.010 [all_outputs]
+set_max_transition 1.5 [current_design]
+
+# ============================================================================
+# On-chip variation
+# ============================================================================
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The SRAM has a typical view only, so it takes twice the derate at every corner
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */sky130_sram_1kbyte_1rw1r_32x256_8]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells */sky130_sram_1kbyte_1rw1r_32x256_8]
+
+# ============================================================================
+# Ports, a quarter of the period
+# ============================================================================
+
+set sample [at_mean_arrival clk_sample]
+set output [at_mean_arrival clk_out]
+set ring   [at_mean_arrival clk_ring]
+set budget [expr {0.25 * $sample_period}]
+
+# Sample domain, chains 0 to 7
+set sample_inputs  [get_ports {smp_data[*] smp_valid smp_stop_req scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set sample_outputs [get_ports {smp_stop_ack scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+
+set_input_delay  {*}$sample -max $budget $sample_inputs
+set_input_delay  {*}$sample -min 0.0 $sample_inputs
+set_output_delay {*}$sample -max $budget $sample_outputs
+set_output_delay {*}$sample -min 0.0 $sample_outputs
+
+# Output domain, chain 8
+set output_inputs  [get_ports {out_ready scan_in[8]}]
+set output_outputs [get_ports {out_data[*] out_valid scan_out[8]}]
+
+set_input_delay  {*}$output -max $budget $output_inputs
+set_input_delay  {*}$output -min 0.0 $output_inputs
+set_output_delay {*}$output -max $budget $output_outputs
+set_output_delay {*}$output -min 0.0 $output_outputs
+
+# Ring domain, chain 9
+set ring_inputs  [get_ports {ring_in_data ring_in_frame ring_stop_req scan_in[9]}]
+set ring_outputs [get_ports {ring_out_data ring_out_frame ring_stop_ack scan_out[9]}]
+
+set_input_delay  {*}$ring -max $budget $ring_inputs
+set_input_delay  {*}$ring -min 0.0 $ring_inputs
+set_output_delay {*}$ring -max $budget $ring_outputs
+set_output_delay {*}$ring -min 0.0 $ring_outputs
+
+# Test controls, held in this mode and timed against the sample clock alone
+set test_inputs [get_ports {scan_en test_mode}]
+
+set_input_delay {*}$sample -max $budget $test_inputs
+set_input_delay {*}$sample -min 0.0 $test_inputs
+
+# ============================================================================
+# Resets
+# ============================================================================
+
+# Each reset port asserts at once and is released by its domain's two-flop
+# synchronizer. It is bounded by that domain's period and has no hold check. In this mode it also reaches every register of its domain
+# through the test bypass.
+set_input_delay {*}$sample -max $budget [get_ports rst_sample_n]
+set_input_delay {*}$sample -min 0.0 [get_ports rst_sample_n]
+set_input_delay {*}$output -max $budget [get_ports rst_out_n]
+set_input_delay {*}$output -min 0.0 [get_ports rst_out_n]
+set_input_delay {*}$ring   -max $budget [get_ports rst_ring_n]
+set_input_delay {*}$ring   -min 0.0 [get_ports rst_ring_n]
+
+# Sample domain reset
+set_max_delay -ignore_clock_latency $sample_period -from [get_ports rst_sample_n] -to [get_clocks clk_sample]
+set_false_path -hold -from [get_ports rst_sample_n]
+
+# Output domain reset
+set_max_delay -ignore_clock_latency $output_period -from [get_ports rst_out_n] -to [get_clocks clk_out]
+set_false_path -hold -from [get_ports rst_out_n]
+
+# Ring domain reset
+set_max_delay -ignore_clock_latency $ring_period -from [get_ports rst_ring_n] -to [get_clocks clk_ring]
+set_false_path -hold -from [get_ports rst_ring_n]
+
+# ============================================================================
+# Crossings
+# ============================================================================
+
+# Every crossing ends in a synchronizer or is qualified by one. Each is bounded
+# by the receiving period and has no hold check.
+
+# FIFO entries and write pointer, read only after the synchronized Gray pointer
+set_max_delay -ignore_clock_latency $output_period -from [get_clocks clk_sample] -to [get_clocks clk_out]
+set_false_path -hold -from [get_clocks clk_sample] -to [get_clocks clk_out]
+
+# Read pointer in Gray code, and the output domain's status
+set_max_delay -ignore_clock_latency $sample_period -from [get_clocks clk_out] -to [get_clocks clk_sample]
+set_false_path -hold -from [get_clocks clk_out] -to [get_clocks clk_sample]
+
+# Configuration, copied only while the sample domain is stopped, and stop commands
+set_max_delay -ignore_clock_latency $sample_period -from [get_clocks clk_ring] -to [get_clocks clk_sample]
+set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_sample]
+
+# Acknowledges, status and the Gray-coded counts into the ring
+set_max_delay -ignore_clock_latency $ring_period -from [get_clocks clk_sample] -to [get_clocks clk_ring]
+set_false_path -hold -from [get_clocks clk_sample] -to [get_clocks clk_ring]
+
+# Stop and restart commands of the output domain
+set_max_delay -ignore_clock_latency $output_period -from [get_clocks clk_ring] -to [get_clocks clk_out]
+set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_out]
+
+# Acknowledges of the output domain's commands into the ring
+set_max_delay -ignore_clock_latency $ring_period -from [get_clocks clk_out] -to [get_clocks clk_ring]
+set_false_path -hold -from [get_clocks clk_out] -to [get_clocks clk_ring]

@@ -1,0 +1,128 @@
+# ----------------------------------------------------------------------------
+# flow.mk  Synthesis, floorplan and placement targets
+# ----------------------------------------------------------------------------
+
+SHELL        := /bin/bash
+FLOW_HOME    ?= /opt/orfs/flow
+FLOW_BUILD   := build/flow
+PLATFORM_BUILD := build/platform
+FLOW_CORES   := 6
+OPENROAD_RUN := openroad -no_init -no_splash -threads $(FLOW_CORES) -exit
+ORFS_RUN     := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+                DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(FLOW_BUILD)/orfs \
+                NUM_CORES=$(FLOW_CORES)
+ORFS_RESULTS := $(FLOW_BUILD)/orfs/results/sky130hd/tonopah_src/base
+SRAM_VIEWS   := $(PLATFORM_BUILD)/sky130_sram_1kbyte_1rw1r_32x256_8.lef \
+                $(PLATFORM_BUILD)/sky130_sram_1kbyte_1rw1r_32x256_8.lib
+RTL_FILES    := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+FLOW_SDC     := constraints/tonopah_src_func.sdc
+STAGE_TCL    := flow/settings.tcl flow/load.tcl
+CHECK_DB     ?= $(FLOW_BUILD)/placed.odb
+
+.PHONY: synth floorplan place ci-place floorplan-check platform-views FORCE
+
+# ============================================================================
+# Content stamps
+# ============================================================================
+
+# A stamp holds the hashes of a stage's inputs and is rewritten only when they
+# change, so a stage reruns when an input's content changes, never on its date.
+# A missing input fails the stamp, and with it the stage.
+define content_stamp
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+$(FLOW_BUILD)/platform.inputs: flow/platform_views.py FORCE
+	$(content_stamp)
+
+$(FLOW_BUILD)/synth.inputs: design.json $(RTL_FILES) flow/config.mk $(SRAM_VIEWS) FORCE
+	$(content_stamp)
+
+$(FLOW_BUILD)/floorplan.inputs: $(FLOW_BUILD)/synth.v flow/floorplan.tcl flow/pin_order.tcl $(STAGE_TCL) $(FLOW_SDC) FORCE
+	$(content_stamp)
+
+$(FLOW_BUILD)/pdn.inputs: $(FLOW_BUILD)/floorplan.odb flow/pdn.tcl $(STAGE_TCL) FORCE
+	$(content_stamp)
+
+$(FLOW_BUILD)/global.inputs: $(FLOW_BUILD)/pdn.odb flow/global_place.tcl flow/scan.tcl $(STAGE_TCL) $(FLOW_SDC) FORCE
+	$(content_stamp)
+
+$(FLOW_BUILD)/placed.inputs: $(FLOW_BUILD)/global.odb flow/detail_place.tcl $(STAGE_TCL) $(FLOW_SDC) FORCE
+	$(content_stamp)
+
+# ============================================================================
+# SRAM views
+# ============================================================================
+
+$(SRAM_VIEWS) &: $(FLOW_BUILD)/platform.inputs
+	python3 flow/platform_views.py $(PLATFORM_BUILD)
+
+platform-views: $(SRAM_VIEWS)
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+# ORFS judges its own steps by date, so its synthesis results are cleared first
+$(FLOW_BUILD)/synth.v $(FLOW_BUILD)/synth.odb &: $(FLOW_BUILD)/synth.inputs
+	rm -rf $(FLOW_BUILD)/orfs
+	set -o pipefail; $(ORFS_RUN) synth 2>&1 | tee $(FLOW_BUILD)/synth.log
+	cp $(ORFS_RESULTS)/1_2_yosys.v $(FLOW_BUILD)/synth.v
+	cp $(ORFS_RESULTS)/1_synth.odb $(FLOW_BUILD)/synth.odb
+
+synth: $(FLOW_BUILD)/synth.v
+
+# ============================================================================
+# Floorplan, power grid and placement
+# ============================================================================
+
+$(FLOW_BUILD)/floorplan.odb: $(FLOW_BUILD)/floorplan.inputs
+	@mkdir -p $(FLOW_BUILD)/logs
+	set -o pipefail; $(OPENROAD_RUN) flow/floorplan.tcl 2>&1 | tee $(FLOW_BUILD)/logs/floorplan.log
+
+$(FLOW_BUILD)/pdn.odb: $(FLOW_BUILD)/pdn.inputs
+	set -o pipefail; $(OPENROAD_RUN) flow/pdn.tcl 2>&1 | tee $(FLOW_BUILD)/logs/pdn.log
+
+$(FLOW_BUILD)/global.odb: $(FLOW_BUILD)/global.inputs
+	set -o pipefail; $(OPENROAD_RUN) flow/global_place.tcl 2>&1 | tee $(FLOW_BUILD)/logs/global_place.log
+
+$(FLOW_BUILD)/placed.odb: $(FLOW_BUILD)/placed.inputs
+	set -o pipefail; QT_QPA_PLATFORM=offscreen $(OPENROAD_RUN) flow/detail_place.tcl 2>&1 | tee $(FLOW_BUILD)/logs/detail_place.log
+
+floorplan: $(FLOW_BUILD)/pdn.odb
+
+place: $(FLOW_BUILD)/placed.odb
+
+# ============================================================================
+# CI path
+# ============================================================================
+
+# Global placement without the timing-driven and routability-driven modes,
+# then the constraint, macro and supply checks
+$(FLOW_BUILD)/ci_global.inputs: $(FLOW_BUILD)/pdn.odb flow/global_place.tcl flow/scan.tcl $(STAGE_TCL) $(FLOW_SDC) FORCE
+	$(content_stamp)
+
+$(FLOW_BUILD)/ci_global.odb: $(FLOW_BUILD)/ci_global.inputs
+	set -o pipefail; PLACE_MODE=ci $(OPENROAD_RUN) flow/global_place.tcl 2>&1 | tee $(FLOW_BUILD)/logs/ci_global.log
+
+ci-place: $(FLOW_BUILD)/ci_global.odb
+	set -o pipefail; CHECK_DB=$(FLOW_BUILD)/ci_global.odb $(OPENROAD_RUN) flow/ci_checks.tcl 2>&1 | tee $(FLOW_BUILD)/logs/ci_checks.log
+
+# ============================================================================
+# Floorplan and scan check
+# ============================================================================
+
+# The check must pass on the database and fail on a copy with one bank flipped
+floorplan-check: $(CHECK_DB)
+	set -o pipefail; CHECK_DB=$(CHECK_DB) $(OPENROAD_RUN) tests/floorplan/check_floorplan.tcl 2>&1 | tee $(FLOW_BUILD)/logs/floorplan_check.log
+	CHECK_DB=$(CHECK_DB) $(OPENROAD_RUN) tests/floorplan/flip_bank.tcl
+	if CHECK_DB=$(FLOW_BUILD)/floorplan_bad.odb $(OPENROAD_RUN) tests/floorplan/check_floorplan.tcl \
+	    > $(FLOW_BUILD)/logs/floorplan_check_bad.log 2>&1; then \
+	    echo "floorplan check: passed a bank facing away from the channel"; exit 1; \
+	else \
+	    grep "^FAIL" $(FLOW_BUILD)/logs/floorplan_check_bad.log; \
+	fi
+
+FORCE:

@@ -1,0 +1,37 @@
+# ----------------------------------------------------------------------------
+# load.tcl  Corners, constraints and parasitics for the flow stages
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] settings.tcl]
+
+# Both corners take the SRAM's typical view, derated by the SDC
+proc read_corners {} {
+    global slow_lib fast_lib sram_lib
+    define_corners slow fast
+    read_liberty -corner slow $slow_lib
+    read_liberty -corner slow $sram_lib
+    read_liberty -corner fast $fast_lib
+    read_liberty -corner fast $sram_lib
+}
+
+# The flow leaves scan_en and test_mode free, so shift paths get hold repair
+proc read_constraints {} {
+    global project_root kit_platform
+    set ::test_pins_free 1
+    read_sdc [file join $project_root constraints tonopah_src_func.sdc]
+    source $kit_platform/setRC.tcl
+}
+
+proc open_stage {database} {
+    read_db $database
+    read_corners
+    read_constraints
+
+    # Probe cells and the low-power family stay out of repair
+    set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__probe*_8 */sky130_fd_sc_hd__lpflow_*}]
+}
+
+proc save_stage {name} {
+    global build_dir
+    write_db [file join $build_dir $name.odb]
+}

@@ -1,0 +1,103 @@
+# ----------------------------------------------------------------------------
+# settings.tcl  Floorplan and placement settings of tonopah_src
+# ----------------------------------------------------------------------------
+
+set project_root [file normalize [file join [file dirname [info script]] ..]]
+set build_dir    [file join $project_root build flow]
+set platform_dir [file join $project_root build platform]
+
+# ============================================================================
+# Kit views
+# ============================================================================
+
+set kit_lib_dir  $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+set kit_platform $::env(FLOW_HOME)/platforms/sky130hd
+set sram_master  sky130_sram_1kbyte_1rw1r_32x256_8
+
+set tech_lef  $kit_platform/lef/sky130_fd_sc_hd.tlef
+set cell_lef  $kit_platform/lef/sky130_fd_sc_hd_merged.lef
+set sram_lef  $platform_dir/$sram_master.lef
+set sram_lib  $platform_dir/$sram_master.lib
+set slow_lib  $kit_lib_dir/sky130_fd_sc_hd__ss_100C_1v60.lib
+set fast_lib  $kit_lib_dir/sky130_fd_sc_hd__ff_n40C_1v95.lib
+
+set site_name   unithd
+set site_width  0.46
+set row_height  2.72
+set tap_master  sky130_fd_sc_hd__tapvpwrvgnd_1
+set tap_pitch   14
+
+# ============================================================================
+# Outline
+# ============================================================================
+
+# Core of 5,979 sites by 504 rows, from the 45% starting utilization
+set core_origin  {10.12 10.88}
+set core_size    {2750.34 1370.88}
+set die_size     {2770.58 1392.64}
+
+# ============================================================================
+# SRAM banks
+# ============================================================================
+
+# Two rows of three, 60.22 um apart, so that the columns repeat every 540 um
+# with the power straps. Each row's top edge lies 0.8 um above a multiple of
+# 6.9 um, where the SRAM's pins route clean. The central channel is 258 um and
+# the outer channels 158 and 160 um.
+set bank_x       {604.90 1144.90 1684.90}
+set bank_lower_y 169.10
+set bank_upper_y 824.60
+set bank_halo    10.0
+set bank_size    {479.78 397.5}
+
+# Lower row R0 and upper row MX, so every bank's read data faces the central channel
+set bank_orient_lower R0
+set bank_orient_upper MX
+
+# ============================================================================
+# Power grid
+# ============================================================================
+
+# met4 straps as wide and as far apart as the SRAM's ring pins, in pairs
+# every 54 um, so that one pair lies on each bank's west ring pins
+set strap_width   1.74
+set strap_spacing 1.66
+set strap_pitch   54.0
+set rail_width    0.48
+
+# ============================================================================
+# Pins
+# ============================================================================
+
+# Edge, layer and the span over which its pins are spread
+set pin_edges {
+    west   met3  566.0  826.0
+    east   met3  566.0  826.0
+    north  met2  200.0  480.0
+    south  met2   60.0 2710.0
+}
+set pin_min_pitch 2.0
+set pin_layers    {met2 met3 met4}
+
+# ============================================================================
+# Placement and routing
+# ============================================================================
+
+set signal_layers {met1 met4}
+set clock_layers  {met3 met4}
+set place_density 0.50
+
+# Cells, taps and macros over the core, after scan, taps and repair
+set utilization_max 60.0
+
+# ============================================================================
+# Scan
+# ============================================================================
+
+# Chain numbers of each clock domain
+set scan_domains {
+    clk_sample {0 1 2 3 4 5 6 7}
+    clk_out    {8}
+    clk_ring   {9}
+}
+set scan_balance_pct 10.0
