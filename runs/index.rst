@@ -1,0 +1,25 @@
+.. ----------------------------------------------------------------------------
+.. index.rst  Run table of tonopah_src
+.. ----------------------------------------------------------------------------
+
+=================
+Tonopah-SRC Runs
+=================
+
+1 Run Table
+===========
+
+Every run that decided something is listed below, failed ones too. Slacks are
+at ss_100C_1v60 with 5% OCV and the specification's uncertainty, in ns, for
+``clk_sample``. Placement runs have ideal clocks and placement parasitics, so
+their hold and DRC columns are empty, and no global route has been run yet.
+Area is standard-cell area without the six SRAMs (1.144 mm2).
+
+=====  ==========  ==========  ==========  =======  =====  ========  =====  =========  ==========  ================================
+Run    Commit      Stage       WNS         TNS      Hold   Overflow  DRC    Cells      Area (mm2)  Record
+=====  ==========  ==========  ==========  =======  =====  ========  =====  =========  ==========  ================================
+R1     c22d2f6     synthesis                                                185,464    0.956       ``01_synthesis_mapping.rst``
+R2     79da559     placement   -0.264      -0.42                            189,925    0.956       ``02_trial_placement.rst``
+R3     79da559     synthesis                                                72,870     0.745       ``01_synthesis_mapping.rst``
+R4     79da559     placement   -2.496      -636                                        0.884       ``02_trial_placement.rst``
+=====  ==========  ==========  ==========  =======  =====  ========  =====  =========  ==========  ================================
