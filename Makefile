@@ -58,7 +58,7 @@ ci:
 ci-model: model-test
 
 ci-function:
-	signoff run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff/ci_function
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_function
 
 ci-flow: floorplan-check-ci
 	signoff run $(CONFIG) --early $(FLOW_BUILD)/ci_global.odb --out $(BUILD)/signoff/ci_early

@@ -993,7 +993,15 @@ module tonopah_src_tb;
   // Power-up and end of run
   // ==========================================================================
 
+  // The resets are released for a few ring clocks before they assert. A
+  // two-state simulator starts every flop at zero, and a reset held from time
+  // zero gives the flops behind a closed gate no falling edge to act on.
   task automatic power_up();
+    rst_sample_n = 1'b1;
+    rst_out_n = 1'b1;
+    rst_ring_n = 1'b1;
+    #(200.0);
+
     rst_sample_n = 1'b0;
     rst_out_n = 1'b0;
     rst_ring_n = 1'b0;
