@@ -12,7 +12,8 @@ Tonopah-SRC Design Review
 The plan was reviewed against the requirements before any design work, by
 working concrete cases through it. Each finding below has a failing case, a
 severity, the fix taken into the specification and the test or run that
-covers it. The status column says whether that test has run on the design.
+covers it. The status column says whether that test has run on the design
+and what it showed. The bench figures come from commit 95948bb.
 
 .. list-table::
    :header-rows: 1
@@ -34,21 +35,21 @@ covers it. The status column says whether that test has run on the design.
        dropped (specification 4.4).
      - ``test=resets`` with unread words, ``rst_sample_n`` and a one-period
        ``rst_out_n``, ready high in the first cycle after release
-     - open
+     - passes on RTL
    * - DR-2
      - A reset during a stop opened the gate on a disturbed clock.
      - high
      - The controller resets into STOPPED and the sample domain waits for a
        ring restart (specification 4.1).
      - ``test=stops`` resets during stops, clock halted and pulsing
-     - open
+     - passes on RTL
    * - DR-3
      - Waiting for a whole word made latency depend on word position (21
        clocks at D = 4, r = 0.5).
      - high
      - Samples are written straight into their FIFO lane; 13 clocks planned.
      - latency script at D = 2 and 4, r = 0.5, 0.75, 1.0, RTL and netlist
-     - open
+     - 12 clocks on RTL
    * - DR-4
      - The step could not hold r = 0.5 in 32 bits and could load half-written.
      - high
@@ -56,14 +57,14 @@ covers it. The status column says whether that test has run on the design.
        commit.
      - ``test=settings`` at both ends; ``test=stops`` west stop between
        configuration writes
-     - open
+     - passes on RTL
    * - DR-5
      - A ring reset cleared a stop bit and opened the output gate.
      - medium
      - Stop and restart are handshaked commands; a ring reset leaves the
        targets' flags.
      - ``test=resets`` ring reset with both domains stopped
-     - open
+     - passes on RTL
    * - DR-6
      - A Horner multiply-add did not fit one cycle at ss.
      - medium
@@ -85,14 +86,14 @@ covers it. The status column says whether that test has run on the design.
      - 595, 1,559 and 595 um regions, 260 um central channel, read address
        registers beside ``addr1``.
      - floorplan check in CI; global route overflow
-     - open
+     - check passes; no global route
    * - DR-9
      - CI could not finish in 20 minutes with a flat block of this size.
      - medium
      - Independent CI parts run in parallel; CI placement without the
        timing-driven and routability-driven modes.
      - CI time of the first full-size landing
-     - open
+     - 15 min without mutants
    * - DR-10
      - Two stages wrote one bank in the same clock at D = 64 and 128.
      - high
@@ -100,19 +101,19 @@ covers it. The status column says whether that test has run on the design.
        with a write register and forwarding.
      - one-write assertion in ``history_bank``; bit-exact D = 16 to 128 over
        1,000 frames of D = 128
-     - open
+     - passes on RTL
    * - DR-11
      - The last stage's slot split, partial sum and rotation were wrong.
      - medium
      - Split by pairs, own partial sum, rotation by output count modulo 12.
      - impulse and random bit-exact runs at D = 8, 16 and 128
-     - open
+     - passes on RTL
    * - DR-12
      - The discarded-word count could not cross correctly.
      - medium
      - Gray count in the sample domain, synchronized into the ring domain.
      - ``test=backpressure`` with an output stop of 1,000 clocks
-     - open
+     - passes on RTL
 
 2 Second Review
 ===============
@@ -139,7 +140,7 @@ Each is answered in the specification.
        (specification 4.1).
      - ``test=stops`` request raised while the acknowledge is high, clock
        disturbed right after
-     - open
+     - passes on RTL
    * - SR-2
      - An asynchronous pointer clear in the running FIFO side could present a
        stale word.
@@ -147,7 +148,7 @@ Each is answered in the specification.
      - The running side blocks first and clears synchronously; three-flop
        pointer synchronizers (specification 4.4).
      - ``test=resets``; crossings check
-     - open
+     - passes on RTL
    * - SR-3
      - Overlapping stops or a sample reset restarted with the wrong D and step.
      - medium
@@ -155,7 +156,7 @@ Each is answered in the specification.
        stays stopped after its reset until a ring restart.
      - ``test=stops`` overlapping stops with a configuration change;
        ``test=resets``
-     - open
+     - passes on RTL
    * - SR-4
      - ``smp_stop_ack`` seemed to have 0.26 ns for its flop and buffer.
      - medium
@@ -170,4 +171,4 @@ Each is answered in the specification.
      - Every register a command can change is disabled while
        ``smp_stop_req`` is high.
      - ``test=stops`` ring commands while the clock is stopped
-     - open
+     - passes on RTL

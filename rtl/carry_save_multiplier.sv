@@ -20,6 +20,20 @@ module carry_save_multiplier #(
   // one constant row takes away 2^(A_WIDTH-1) for every row
   localparam logic [WIDTH-1:0] SIGN_CONSTANT = WIDTH'(0) - (((WIDTH'(1) << B_WIDTH) - WIDTH'(1)) << (A_WIDTH - 1));
 
+  // Row i holds bits i to i + A_WIDTH - 1, the constant row holds no input
+  function automatic logic [ROWS*WIDTH-1:0] known_mask();
+    logic [ROWS*WIDTH-1:0] mask;
+    mask = '1;
+    for (int i = 0; i < B_WIDTH; i++) begin
+      for (int k = i; k < i + A_WIDTH && k < WIDTH; k++)
+        mask[i*WIDTH + k] = 1'b0;
+    end
+    return mask;
+  endfunction
+
+  localparam logic [ROWS*WIDTH-1:0] KNOWN_MASK  = known_mask();
+  localparam logic [ROWS*WIDTH-1:0] KNOWN_VALUE = A_SIGNED ? (ROWS*WIDTH)'(SIGN_CONSTANT) << (B_WIDTH*WIDTH) : '0;
+
   logic [ROWS*WIDTH-1:0] rows;
 
   for (genvar i = 0; i < B_WIDTH; i++) begin : g_row
@@ -39,8 +53,10 @@ module carry_save_multiplier #(
   end
 
   carry_save_tree #(
-    .ROWS  (ROWS),
-    .WIDTH (WIDTH)
+    .ROWS        (ROWS),
+    .WIDTH       (WIDTH),
+    .KNOWN_MASK  (KNOWN_MASK),
+    .KNOWN_VALUE (KNOWN_VALUE)
   ) u_tree (
     .rows  (rows),
     .sum   (sum),

@@ -12,8 +12,21 @@ module carry_save_squarer #(
 
   localparam int WIDTH = 2 * A_WIDTH;
 
-  // Row i holds a[i] at bit 2i and the cross_terms terms a[i] a[j] (j > i), which
+  // Row i holds a[i] at bit 2i and the cross terms a[i] a[j] (j > i), which
   // appear twice in the square, once each at bit i + j + 1
+  function automatic logic [A_WIDTH*WIDTH-1:0] known_mask();
+    logic [A_WIDTH*WIDTH-1:0] mask;
+    mask = '1;
+    for (int i = 0; i < A_WIDTH; i++) begin
+      mask[i*WIDTH + 2*i] = 1'b0;
+      for (int j = i + 1; j < A_WIDTH; j++)
+        mask[i*WIDTH + i + j + 1] = 1'b0;
+    end
+    return mask;
+  endfunction
+
+  localparam logic [A_WIDTH*WIDTH-1:0] KNOWN_MASK = known_mask();
+
   logic [A_WIDTH*WIDTH-1:0] rows;
 
   for (genvar i = 0; i < A_WIDTH; i++) begin : g_row
@@ -29,8 +42,9 @@ module carry_save_squarer #(
   end
 
   carry_save_tree #(
-    .ROWS  (A_WIDTH),
-    .WIDTH (WIDTH)
+    .ROWS       (A_WIDTH),
+    .WIDTH      (WIDTH),
+    .KNOWN_MASK (KNOWN_MASK)
   ) u_tree (
     .rows  (rows),
     .sum   (sum),

@@ -3,13 +3,22 @@
 // ----------------------------------------------------------------------------
 
 module carry_save_tree #(
-  parameter int ROWS  = 3,
-  parameter int WIDTH = 8
+  parameter int                    ROWS        = 3,
+  parameter int                    WIDTH       = 8,
+  parameter logic [ROWS*WIDTH-1:0] KNOWN_MASK  = '0,
+  parameter logic [ROWS*WIDTH-1:0] KNOWN_VALUE = '0
 ) (
   input  logic [ROWS*WIDTH-1:0] rows,
   output logic [WIDTH-1:0]      sum,
   output logic [WIDTH-1:0]      carry
 );
+
+  // Row bits set in KNOWN_MASK hold KNOWN_VALUE at every instance. They are
+  // folded here because synthesis keeps the hierarchy, so the parent's
+  // constants would not reach this module.
+  logic [ROWS*WIDTH-1:0] fixed_rows;
+
+  assign fixed_rows = (rows & ~KNOWN_MASK) | (KNOWN_VALUE & KNOWN_MASK);
 
   // Every level adds each group of three rows into a sum row and a carry
   // row, modulo 2^WIDTH, and passes the rest on
@@ -32,8 +41,8 @@ module carry_save_tree #(
   localparam int LEVELS = level_count();
 
   if (LEVELS == 0) begin : g_short
-    assign sum   = rows[WIDTH-1:0];
-    assign carry = (ROWS == 2) ? rows[ROWS*WIDTH-1 -: WIDTH] : '0;
+    assign sum   = fixed_rows[WIDTH-1:0];
+    assign carry = (ROWS == 2) ? fixed_rows[ROWS*WIDTH-1 -: WIDTH] : '0;
   end else begin : g_tree
     for (genvar l = 0; l < LEVELS; l++) begin : g_level
       localparam int COUNT  = rows_at(l);
@@ -44,7 +53,7 @@ module carry_save_tree #(
 
       for (genvar r = 0; r < COUNT; r++) begin : g_current
         if (l == 0) begin : g_input
-          assign current[r] = rows[r*WIDTH +: WIDTH];
+          assign current[r] = fixed_rows[r*WIDTH +: WIDTH];
         end else begin : g_previous
           assign current[r] = g_level[l - 1].next[r];
         end

@@ -2,7 +2,9 @@
 // cascade_engine.sv  Halving stages on one six-lane MAC array
 // ----------------------------------------------------------------------------
 
-module cascade_engine #(
+module cascade_engine
+  import src_coeff_pkg::*;
+#(
   parameter int NUM_MULT = 6
 ) (
   input  logic        clk,
@@ -27,11 +29,60 @@ module cascade_engine #(
     $fatal(1, "cascade_engine: NUM_MULT must be 6");
   end
 
+  // Constant row of the lane sum
+  // A lane with negative coefficients multiplies the ones' complement of its
+  // pair sum, so its product falls short by the magnitude. This row adds the
+  // magnitudes back, and the rounding constant 2^16 in every slot that starts
+  // an output.
+  function automatic logic [33:0] lane_constant(logic [1:0] kind);
+    logic signed [17:0] coefficient;
+    logic [33:0]        total;
+    total = (kind == KIND_SECOND) ? 34'd0 : 34'd65536;
+    for (int lane = 0; lane < 6; lane++) begin
+      case (kind)
+        KIND_FIRST:  coefficient = hb47_pair(lane);
+        KIND_SECOND: coefficient = hb47_pair(lane + 6);
+        default:     coefficient = hb23_pair(lane);
+      endcase
+      if (coefficient < 0) begin
+        total = total - 34'(coefficient);
+      end
+    end
+    return total;
+  endfunction
+
+  localparam logic [33:0] CONSTANT_SHORT  = lane_constant(KIND_SHORT);
+  localparam logic [33:0] CONSTANT_FIRST  = lane_constant(KIND_FIRST);
+  localparam logic [33:0] CONSTANT_SECOND = lane_constant(KIND_SECOND);
+
+  // Trailing ones of a frame position
+  function automatic logic [2:0] trailing_ones_of(logic [4:0] position);
+    casez (position)
+      5'b????0: return 3'd0;
+      5'b???01: return 3'd1;
+      5'b??011: return 3'd2;
+      5'b?0111: return 3'd3;
+      5'b01111: return 3'd4;
+      default:  return 3'd5;
+    endcase
+  endfunction
+
+  // Stage index that owns a frame position
+  function automatic logic [2:0] owner_of(logic [4:0] position, logic [2:0] last);
+    logic [2:0] ones;
+    ones = trailing_ones_of(position);
+    return (ones >= last) ? last : ones;
+  endfunction
+
+  logic                     engine_on;
   logic                     tick;
   logic [2:0]               last_stage;
   logic [4:0]               position_mask;
+  logic [2:0]               flush_last;
+  logic [4:0]               flush_mask;
+  logic [4:0]               flush_position;
   logic [4:0]               plan_position;
-  logic [2:0]               trailing_ones;
+  logic [4:0]               next_position;
   logic [2:0]               owner;
   logic [STAGES-1:0]        write_clock;
   logic                     input_odd;
@@ -54,97 +105,144 @@ module cascade_engine #(
   logic [STAGES-1:0]        dirty_next;
   logic [STAGES-1:0]        job_ready;
   logic [STAGES-1:0]        second_pending;
-  logic signed [16:0]       centre_next [STAGES];
+  logic signed [15:0]       centre_next [STAGES];
   logic signed [15:0]       centre_tail [STAGES];
   logic signed [15:0]       far_line [6];
 
   logic                     plan_valid;
   logic [1:0]               plan_kind;
-  logic                     plan_last;
   logic [3:0]               plan_group;
   logic [2:0]               plan_bank;
   logic                     plan_half;
   logic [4:0]               plan_fill;
   logic                     plan_dirty;
-  logic signed [16:0]       plan_centre;
-  logic [2:0]               plan_rotation;
-  logic [BANKS-1:0]         plan_zero;
-  logic [BANKS-1:0]         plan_forward;
-  logic [BANKS-1:0]         plan_request;
-  logic [7:0]               plan_address [BANKS];
+  logic signed [15:0]       plan_centre;
+
+  logic [2:0]               job_rotation;
+  logic [BANKS-1:0]         job_use_bank;
+  logic                     job_use_forward;
+  logic [BANKS-1:0]         bank_request;
+  logic [7:0]               bank_address [BANKS];
 
   logic [STAGES*8-1:0]      write_address;
   logic [STAGES*32-1:0]     write_data;
   logic [STAGES-1:0]        write_select [BANKS];
-  logic [31:0]              forward_data;
   logic [31:0]              bank_read_data [BANKS];
   logic [31:0]              position_word [BANKS];
   logic signed [15:0]       near_sample [NUM_MULT];
   logic signed [15:0]       far_sample [NUM_MULT];
-  logic signed [25:0]       product_high [NUM_MULT];
-  logic signed [26:0]       product_low [NUM_MULT];
-  logic signed [33:0]       product_total;
-  logic signed [33:0]       addend;
-  logic signed [33:0]       accumulate_next;
+  logic [33:0]              product_sum [NUM_MULT];
+  logic [33:0]              product_carry [NUM_MULT];
+  logic [13*34-1:0]         lane_rows;
+  logic [33:0]              constant_row;
+  logic [33:0]              tree_sum;
+  logic [33:0]              tree_carry;
+  logic [33:0]              addend;
+  logic [33:0]              accumulate_next;
 
   // Pipeline state by step
+  logic                     job_valid;
+  logic [2:0]               job_stage;
+  logic [1:0]               job_kind;
+  logic                     job_last;
+  logic [3:0]               job_group;
+  logic [2:0]               job_bank;
+  logic                     job_half;
+  logic [4:0]               job_fill;
+  logic                     job_dirty;
+  logic signed [15:0]       job_centre;
+  logic                     address_valid;
+  logic [2:0]               address_stage;
+  logic [1:0]               address_kind;
+  logic                     address_last;
+  logic                     address_odd;
+  logic signed [15:0]       address_centre;
+  logic [2:0]               address_rotation;
+  logic [BANKS-1:0]         address_use_bank;
+  logic                     address_use_forward;
+  logic [31:0]              address_forward;
   logic                     read_valid;
   logic [2:0]               read_stage;
   logic [1:0]               read_kind;
   logic                     read_last;
   logic                     read_odd;
+  logic signed [15:0]       read_centre;
   logic [2:0]               read_rotation;
-  logic signed [16:0]       read_centre;
+  logic [BANKS-1:0]         read_use_bank;
+  logic                     read_use_forward;
+  logic [31:0]              read_forward;
   logic                     capture_valid;
   logic [2:0]               capture_stage;
   logic [1:0]               capture_kind;
   logic                     capture_last;
   logic                     capture_odd;
+  logic signed [15:0]       capture_centre;
   logic [2:0]               capture_rotation;
-  logic signed [16:0]       capture_centre;
+  logic [BANKS-1:0]         capture_use_bank;
+  logic                     capture_use_forward;
+  logic [31:0]              capture_forward;
   logic                     select_valid;
   logic [2:0]               select_stage;
   logic [1:0]               select_kind;
   logic                     select_last;
   logic                     select_odd;
-  logic [2:0]               select_rotation;
-  logic signed [16:0]       select_centre;
+  logic signed [15:0]       select_centre;
   logic                     pair_valid;
   logic [2:0]               pair_stage;
   logic [1:0]               pair_kind;
   logic                     pair_last;
   logic                     pair_odd;
-  logic signed [16:0]       pair_centre;
+  logic signed [15:0]       pair_centre;
   logic                     product_valid;
   logic [2:0]               product_stage;
   logic [1:0]               product_kind;
   logic                     product_last;
   logic                     product_odd;
-  logic signed [16:0]       product_centre;
+  logic signed [15:0]       product_centre;
   logic                     sum_valid;
   logic [2:0]               sum_stage;
   logic [1:0]               sum_kind;
   logic                     sum_last;
   logic                     sum_odd;
-  logic signed [16:0]       sum_centre;
-  logic signed [33:0]       lane_sum;
+  logic signed [15:0]       sum_centre;
+  logic [33:0]              lane_sum;
+  logic [33:0]              lane_carry;
   logic                     accumulate_valid;
   logic [2:0]               accumulate_stage;
   logic                     accumulate_last;
   logic                     accumulate_odd;
   logic signed [16:0]       scaled;
-  logic signed [33:0]       partial;
+  logic [33:0]              partial;
   logic                     result_valid;
   logic [2:0]               result_stage;
   logic                     result_last;
   logic                     result_odd;
   logic signed [15:0]       result_data;
 
+  // ==========================================================================
   // Engine clock
+  // ==========================================================================
+  // The stage count is decoded at flush, when a new setting arrives, so the
+  // schedule and the tick do not depend on the configuration register.
+  assign flush_last     = (stages == 3'd0) ? 3'd0 : stages - 3'd1;
+  assign flush_mask     = ~(5'b11111 << stages);
+  assign flush_position = 5'd1 & flush_mask;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      engine_on     <= 1'b0;
+      last_stage    <= '0;
+      position_mask <= '0;
+    end else if (flush) begin
+      engine_on     <= (stages != 3'd0);
+      last_stage    <= flush_last;
+      position_mask <= flush_mask;
+    end
+  end
+
   // The engine advances only on clocks that bring it a sample, so a stall
   // leaves every result unchanged.
-  assign tick       = in_valid & ~flush & (stages != 3'd0);
-  assign last_stage = (stages == 3'd0) ? 3'd0 : stages - 3'd1;
+  assign tick = in_valid & ~flush & engine_on;
 
   // ==========================================================================
   // Schedule
@@ -152,37 +250,28 @@ module cascade_engine #(
   // A frame has 2^L slots. A slot whose position has s trailing ones belongs
   // to stage index s, and positions 2^(L-1)-1 and 2^L-1 belong to the last
   // stage. Stage index s writes its bank word on the same positions
-  // (2^s - 1 modulo 2^(s+1)), so no two stages write in one clock.
-  assign position_mask = ~(5'b11111 << stages);
-
-  always_comb begin
-    casez (plan_position)
-      5'b????0: trailing_ones = 3'd0;
-      5'b???01: trailing_ones = 3'd1;
-      5'b??011: trailing_ones = 3'd2;
-      5'b?0111: trailing_ones = 3'd3;
-      5'b01111: trailing_ones = 3'd4;
-      default:  trailing_ones = 3'd5;
-    endcase
-  end
-
-  assign owner = (trailing_ones >= last_stage) ? last_stage : trailing_ones;
+  // (2^s - 1 modulo 2^(s+1)), so no two stages write in one clock. The owner
+  // of the next position is registered with the position.
+  assign next_position = (plan_position + 5'd1) & position_mask;
 
   // The slot planned at the first tick after a flush is position 1.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       plan_position <= 5'd1;
+      owner         <= '0;
       write_clock   <= '0;
       input_odd     <= 1'b0;
     end else if (flush) begin
-      plan_position <= 5'd1 & position_mask;
+      plan_position <= flush_position;
+      owner         <= owner_of(flush_position, flush_last);
       write_clock   <= '0;
       input_odd     <= 1'b0;
     end else if (tick) begin
-      plan_position <= (plan_position + 5'd1) & position_mask;
+      plan_position <= next_position;
+      owner         <= owner_of(next_position, last_stage);
       input_odd     <= ~input_odd;
       for (int stage = 0; stage < STAGES; stage++) begin
-        write_clock[stage] <= (trailing_ones == 3'(stage)) && (3'(stage) <= last_stage);
+        write_clock[stage] <= (trailing_ones_of(plan_position) == 3'(stage)) && (3'(stage) <= last_stage);
       end
     end
   end
@@ -257,7 +346,7 @@ module cascade_engine #(
   end
 
   // ==========================================================================
-  // Slot plan, one tick ahead of the read
+  // Slot plan
   // ==========================================================================
   // The plan sees a word that arrives on this same tick, so it works from
   // the stage's next-state values. Like those, it assumes a tick, since its
@@ -287,82 +376,127 @@ module cascade_engine #(
     end
   end
 
-  assign plan_last     = (owner == last_stage);
-  assign plan_rotation = (plan_kind != KIND_SECOND) ? plan_bank :
-                         (plan_bank >= 3'd3)         ? plan_bank - 3'd3 : plan_bank + 3'd3;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      job_valid  <= 1'b0;
+      job_stage  <= '0;
+      job_kind   <= KIND_SHORT;
+      job_last   <= 1'b0;
+      job_group  <= '0;
+      job_bank   <= '0;
+      job_half   <= 1'b0;
+      job_fill   <= '0;
+      job_dirty  <= 1'b0;
+      job_centre <= '0;
+    end else if (flush) begin
+      job_valid  <= 1'b0;
+    end else if (tick) begin
+      job_valid  <= plan_valid;
+      job_stage  <= owner;
+      job_kind   <= plan_kind;
+      job_last   <= (owner == last_stage);
+      job_group  <= plan_group;
+      job_bank   <= plan_bank;
+      job_half   <= plan_half;
+      job_fill   <= plan_fill;
+      job_dirty  <= plan_dirty;
+      job_centre <= plan_centre;
+    end
+  end
 
-  // Word read from each bank
+  // ==========================================================================
+  // Read addresses, one tick after the plan
+  // ==========================================================================
   // Bank b holds word k - 2*depth, where k is the stage's newest word. A short
   // slot reads depths 0 to 5, the first slot of the last stage depths 0 to 2
   // and 9 to 11, and its second slot depths 3 to 8.
-  for (genvar bank = 0; bank < BANKS; bank++) begin : plan_bank_read
+  for (genvar bank = 0; bank < BANKS; bank++) begin : address_bank
     logic [3:0] offset;
     logic [3:0] depth;
     logic [1:0] borrow;
 
     always_comb begin
-      offset = 4'(plan_bank) + 4'(BANKS - bank);
+      offset = 4'(job_bank) + 4'(BANKS - bank);
       if (offset >= 4'(BANKS)) begin
         offset = offset - 4'(BANKS);
       end
 
-      case (plan_kind)
+      case (job_kind)
         KIND_FIRST:  depth = (offset < 4'd3) ? offset : offset + 4'd6;
         KIND_SECOND: depth = (offset < 4'd3) ? offset + 4'd6 : offset;
         default:     depth = offset;
       endcase
 
-      if (depth <= 4'(plan_bank)) begin
+      if (depth <= 4'(job_bank)) begin
         borrow = 2'd0;
-      end else if (depth <= 4'(plan_bank) + 4'd6) begin
+      end else if (depth <= 4'(job_bank) + 4'd6) begin
         borrow = 2'd1;
       end else begin
         borrow = 2'd2;
       end
     end
 
-    assign plan_address[bank] = {owner, plan_group - 4'(borrow), plan_half};
-    assign plan_zero[bank]    = (plan_fill <= {depth, 1'b0});
-    assign plan_forward[bank] = plan_valid & plan_dirty & (depth == 4'd0);
-    assign plan_request[bank] = plan_valid & ~plan_zero[bank] & ~plan_forward[bank];
+    // The newest word is forwarded while it waits in the write register.
+    assign bank_address[bank] = {job_stage, job_group - 4'(borrow), job_half};
+    assign bank_request[bank] = job_valid & (job_fill > {depth, 1'b0}) & ~(job_dirty & (depth == 4'd0));
   end
 
+  // Position q holds word k - 2*depth(q) from bank (rotation - q) mod 6.
+  assign job_rotation    = (job_kind != KIND_SECOND) ? job_bank :
+                           (job_bank >= 3'd3)        ? job_bank - 3'd3 : job_bank + 3'd3;
+  assign job_use_forward = job_valid & job_dirty & (job_kind != KIND_SECOND);
+
+  for (genvar position = 0; position < BANKS; position++) begin : address_position
+    logic [3:0] depth;
+
+    always_comb begin
+      case (job_kind)
+        KIND_FIRST:  depth = (position < 3) ? 4'(position) : 4'(position + 6);
+        KIND_SECOND: depth = 4'(position + 3);
+        default:     depth = 4'(position);
+      endcase
+    end
+
+    if (position == 0) begin : newest
+      assign job_use_bank[position] = job_valid & (job_fill > {depth, 1'b0}) & ~job_use_forward;
+    end else begin : older
+      assign job_use_bank[position] = job_valid & (job_fill > {depth, 1'b0});
+    end
+  end
+
+  // The forwarded word is taken at the tick after the plan, before the
+  // stage's next word can replace it.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_valid    <= 1'b0;
-      read_stage    <= '0;
-      read_kind     <= KIND_SHORT;
-      read_last     <= 1'b0;
-      read_odd      <= 1'b0;
-      read_rotation <= '0;
-      read_centre   <= '0;
+      address_valid       <= 1'b0;
+      address_stage       <= '0;
+      address_kind        <= KIND_SHORT;
+      address_last        <= 1'b0;
+      address_odd         <= 1'b0;
+      address_centre      <= '0;
+      address_rotation    <= '0;
+      address_use_bank    <= '0;
+      address_use_forward <= 1'b0;
+      address_forward     <= '0;
     end else if (flush) begin
-      read_valid    <= 1'b0;
+      address_valid       <= 1'b0;
     end else if (tick) begin
-      read_valid    <= plan_valid;
-      read_stage    <= owner;
-      read_kind     <= plan_kind;
-      read_last     <= plan_last;
-      read_odd      <= plan_half;
-      read_rotation <= plan_rotation;
-      read_centre   <= plan_centre;
+      address_valid       <= job_valid;
+      address_stage       <= job_stage;
+      address_kind        <= job_kind;
+      address_last        <= job_last;
+      address_odd         <= job_half;
+      address_centre      <= job_centre;
+      address_rotation    <= job_rotation;
+      address_use_bank    <= job_use_bank;
+      address_use_forward <= job_use_forward;
+      address_forward     <= stage_word[job_stage];
     end
   end
 
   // ==========================================================================
   // History banks
   // ==========================================================================
-  // The forwarded word is the owner's write register in the clock after the
-  // read, before it can take the stage's next word.
-  always_comb begin
-    forward_data = '0;
-    for (int stage = 0; stage < STAGES; stage++) begin
-      if (capture_stage == 3'(stage)) begin
-        forward_data = stage_word[stage];
-      end
-    end
-  end
-
   for (genvar bank = 0; bank < BANKS; bank++) begin : bank_port
     for (genvar stage = 0; stage < STAGES; stage++) begin : write_request
       assign write_select[bank][stage] = write_clock[stage] & stage_dirty[stage] & (stage_bank[stage] == 3'(bank));
@@ -379,10 +513,8 @@ module cascade_engine #(
     .write_select  (write_select[0]),
     .write_address (write_address),
     .write_data    (write_data),
-    .read_request  (plan_request[0]),
-    .read_address  (plan_address[0]),
-    .read_forward  (plan_forward[0]),
-    .forward_data  (forward_data),
+    .read_request  (bank_request[0]),
+    .read_address  (bank_address[0]),
     .read_data     (bank_read_data[0])
   );
 
@@ -396,10 +528,8 @@ module cascade_engine #(
     .write_select  (write_select[1]),
     .write_address (write_address),
     .write_data    (write_data),
-    .read_request  (plan_request[1]),
-    .read_address  (plan_address[1]),
-    .read_forward  (plan_forward[1]),
-    .forward_data  (forward_data),
+    .read_request  (bank_request[1]),
+    .read_address  (bank_address[1]),
     .read_data     (bank_read_data[1])
   );
 
@@ -413,10 +543,8 @@ module cascade_engine #(
     .write_select  (write_select[2]),
     .write_address (write_address),
     .write_data    (write_data),
-    .read_request  (plan_request[2]),
-    .read_address  (plan_address[2]),
-    .read_forward  (plan_forward[2]),
-    .forward_data  (forward_data),
+    .read_request  (bank_request[2]),
+    .read_address  (bank_address[2]),
     .read_data     (bank_read_data[2])
   );
 
@@ -430,10 +558,8 @@ module cascade_engine #(
     .write_select  (write_select[3]),
     .write_address (write_address),
     .write_data    (write_data),
-    .read_request  (plan_request[3]),
-    .read_address  (plan_address[3]),
-    .read_forward  (plan_forward[3]),
-    .forward_data  (forward_data),
+    .read_request  (bank_request[3]),
+    .read_address  (bank_address[3]),
     .read_data     (bank_read_data[3])
   );
 
@@ -447,10 +573,8 @@ module cascade_engine #(
     .write_select  (write_select[4]),
     .write_address (write_address),
     .write_data    (write_data),
-    .read_request  (plan_request[4]),
-    .read_address  (plan_address[4]),
-    .read_forward  (plan_forward[4]),
-    .forward_data  (forward_data),
+    .read_request  (bank_request[4]),
+    .read_address  (bank_address[4]),
     .read_data     (bank_read_data[4])
   );
 
@@ -464,75 +588,121 @@ module cascade_engine #(
     .write_select  (write_select[5]),
     .write_address (write_address),
     .write_data    (write_data),
-    .read_request  (plan_request[5]),
-    .read_address  (plan_address[5]),
-    .read_forward  (plan_forward[5]),
-    .forward_data  (forward_data),
+    .read_request  (bank_request[5]),
+    .read_address  (bank_address[5]),
     .read_data     (bank_read_data[5])
   );
 
+  // The banks read on the tick after the address step, and their data is
+  // taken two ticks after the read.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      capture_valid    <= 1'b0;
-      capture_stage    <= '0;
-      capture_kind     <= KIND_SHORT;
-      capture_last     <= 1'b0;
-      capture_odd      <= 1'b0;
-      capture_rotation <= '0;
-      capture_centre   <= '0;
-      select_valid     <= 1'b0;
-      select_stage     <= '0;
-      select_kind      <= KIND_SHORT;
-      select_last      <= 1'b0;
-      select_odd       <= 1'b0;
-      select_rotation  <= '0;
-      select_centre    <= '0;
+      read_valid          <= 1'b0;
+      read_stage          <= '0;
+      read_kind           <= KIND_SHORT;
+      read_last           <= 1'b0;
+      read_odd            <= 1'b0;
+      read_centre         <= '0;
+      read_rotation       <= '0;
+      read_use_bank       <= '0;
+      read_use_forward    <= 1'b0;
+      read_forward        <= '0;
+      capture_valid       <= 1'b0;
+      capture_stage       <= '0;
+      capture_kind        <= KIND_SHORT;
+      capture_last        <= 1'b0;
+      capture_odd         <= 1'b0;
+      capture_centre      <= '0;
+      capture_rotation    <= '0;
+      capture_use_bank    <= '0;
+      capture_use_forward <= 1'b0;
+      capture_forward     <= '0;
     end else if (flush) begin
-      capture_valid    <= 1'b0;
-      select_valid     <= 1'b0;
+      read_valid          <= 1'b0;
+      capture_valid       <= 1'b0;
     end else if (tick) begin
-      capture_valid    <= read_valid;
-      capture_stage    <= read_stage;
-      capture_kind     <= read_kind;
-      capture_last     <= read_last;
-      capture_odd      <= read_odd;
-      capture_rotation <= read_rotation;
-      capture_centre   <= read_centre;
-      select_valid     <= capture_valid;
-      select_stage     <= capture_stage;
-      select_kind      <= capture_kind;
-      select_last      <= capture_last;
-      select_odd       <= capture_odd;
-      select_rotation  <= capture_rotation;
-      select_centre    <= capture_centre;
+      read_valid          <= address_valid;
+      read_stage          <= address_stage;
+      read_kind           <= address_kind;
+      read_last           <= address_last;
+      read_odd            <= address_odd;
+      read_centre         <= address_centre;
+      read_rotation       <= address_rotation;
+      read_use_bank       <= address_use_bank;
+      read_use_forward    <= address_use_forward;
+      read_forward        <= address_forward;
+      capture_valid       <= read_valid;
+      capture_stage       <= read_stage;
+      capture_kind        <= read_kind;
+      capture_last        <= read_last;
+      capture_odd         <= read_odd;
+      capture_centre      <= read_centre;
+      capture_rotation    <= read_rotation;
+      capture_use_bank    <= read_use_bank;
+      capture_use_forward <= read_use_forward;
+      capture_forward     <= read_forward;
+    end
+  end
+
+  // ==========================================================================
+  // Rotation, bank to lane
+  // ==========================================================================
+  // A word not written since the flush reads as zero.
+  always_comb begin
+    for (int position = 0; position < BANKS; position++) begin
+      position_word[position] = '0;
+      for (int rotation = 0; rotation < BANKS; rotation++) begin
+        if (capture_rotation == 3'(rotation) && capture_use_bank[position]) begin
+          position_word[position] = bank_read_data[(rotation - position + BANKS) % BANKS];
+        end
+      end
+    end
+    if (capture_use_forward) begin
+      position_word[0] = capture_forward;
+    end
+  end
+
+  // Lane l pairs a sample of position l/2 with one of position 5 - l/2.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int lane = 0; lane < NUM_MULT; lane++) begin
+        near_sample[lane] <= '0;
+        far_sample[lane]  <= '0;
+      end
+    end else if (tick) begin
+      for (int lane = 0; lane < NUM_MULT; lane += 2) begin
+        near_sample[lane]     <= position_word[lane / 2][31:16];
+        far_sample[lane]      <= position_word[5 - lane / 2][15:0];
+        near_sample[lane + 1] <= position_word[lane / 2][15:0];
+        far_sample[lane + 1]  <= position_word[5 - lane / 2][31:16];
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      select_valid  <= 1'b0;
+      select_stage  <= '0;
+      select_kind   <= KIND_SHORT;
+      select_last   <= 1'b0;
+      select_odd    <= 1'b0;
+      select_centre <= '0;
+    end else if (flush) begin
+      select_valid  <= 1'b0;
+    end else if (tick) begin
+      select_valid  <= capture_valid;
+      select_stage  <= capture_stage;
+      select_kind   <= capture_kind;
+      select_last   <= capture_last;
+      select_odd    <= capture_odd;
+      select_centre <= capture_centre;
     end
   end
 
   // ==========================================================================
   // Lanes
   // ==========================================================================
-  // Position q holds word k - 2*depth(q) from bank (rotation - q) mod 6. Lane
-  // l pairs a sample of position l/2 with one of position 5 - l/2.
-  always_comb begin
-    for (int position = 0; position < BANKS; position++) begin
-      position_word[position] = '0;
-      for (int rotation = 0; rotation < BANKS; rotation++) begin
-        if (select_rotation == 3'(rotation)) begin
-          position_word[position] = bank_read_data[(rotation - position + BANKS) % BANKS];
-        end
-      end
-    end
-  end
-
   for (genvar lane = 0; lane < NUM_MULT; lane++) begin : lane_pair
-    if (lane % 2 == 0) begin : newer_first
-      assign near_sample[lane] = position_word[lane / 2][31:16];
-      assign far_sample[lane]  = position_word[5 - lane / 2][15:0];
-    end else begin : older_first
-      assign near_sample[lane] = position_word[lane / 2][15:0];
-      assign far_sample[lane]  = position_word[5 - lane / 2][31:16];
-    end
-
     cascade_lane #(.LANE(lane)) u_lane (
       .clk           (clk),
       .rst_n         (rst_n),
@@ -540,9 +710,12 @@ module cascade_engine #(
       .near_sample   (near_sample[lane]),
       .far_sample    (far_sample[lane]),
       .pair_kind     (select_kind),
-      .product_high  (product_high[lane]),
-      .product_low   (product_low[lane])
+      .product_sum   (product_sum[lane]),
+      .product_carry (product_carry[lane])
     );
+
+    assign lane_rows[(2*lane)*34 +: 34]     = product_sum[lane];
+    assign lane_rows[(2*lane + 1)*34 +: 34] = product_carry[lane];
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -582,15 +755,28 @@ module cascade_engine #(
   // Lane sum, accumulate, round
   // ==========================================================================
   always_comb begin
-    product_total = '0;
-    for (int lane = 0; lane < NUM_MULT; lane++) begin
-      product_total = product_total + (34'(product_high[lane]) <<< 9) + 34'(product_low[lane]);
-    end
+    case (product_kind)
+      KIND_FIRST:  constant_row = CONSTANT_FIRST;
+      KIND_SECOND: constant_row = CONSTANT_SECOND;
+      default:     constant_row = CONSTANT_SHORT;
+    endcase
   end
+
+  assign lane_rows[12*34 +: 34] = constant_row;
+
+  carry_save_tree #(
+    .ROWS  (13),
+    .WIDTH (34)
+  ) u_lane_tree (
+    .rows  (lane_rows),
+    .sum   (tree_sum),
+    .carry (tree_carry)
+  );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       lane_sum   <= '0;
+      lane_carry <= '0;
       sum_valid  <= 1'b0;
       sum_stage  <= '0;
       sum_kind   <= KIND_SHORT;
@@ -600,7 +786,8 @@ module cascade_engine #(
     end else if (flush) begin
       sum_valid  <= 1'b0;
     end else if (tick) begin
-      lane_sum   <= product_total;
+      lane_sum   <= tree_sum;
+      lane_carry <= tree_carry;
       sum_valid  <= product_valid;
       sum_stage  <= product_stage;
       sum_kind   <= product_kind;
@@ -610,11 +797,10 @@ module cascade_engine #(
     end
   end
 
-  // The centre tap (one half) and the rounding constant enter as
-  // (centre + 1) * 2^16; the second slot of the last stage adds the first
-  // slot's partial sum instead.
-  assign addend          = (sum_kind == KIND_SECOND) ? partial : {sum_centre[16], sum_centre, 16'd0};
-  assign accumulate_next = lane_sum + addend;
+  // The centre tap (one half) enters as centre * 2^16. The second slot of
+  // the last stage adds the first slot's partial sum instead.
+  assign addend          = (sum_kind == KIND_SECOND) ? partial : {{2{sum_centre[15]}}, sum_centre, 16'd0};
+  assign accumulate_next = lane_sum + lane_carry + addend;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

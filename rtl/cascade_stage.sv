@@ -27,7 +27,7 @@ module cascade_stage (
   output logic               dirty_next,
   output logic               job_ready,
   output logic               second_pending,
-  output logic signed [16:0] centre_next,
+  output logic signed [15:0] centre_next,
   output logic signed [15:0] centre_tail
 );
 
@@ -35,7 +35,7 @@ module cascade_stage (
 
   logic [4:0]         fill;
   logic               pending;
-  logic signed [16:0] centre_job;
+  logic signed [15:0] centre_job;
   logic signed [15:0] centre_pick;
   logic signed [15:0] centre_line [6];
 
@@ -131,10 +131,10 @@ module cascade_stage (
 
   // Centre line
   // On the arrival of e[k] the line holds o[k] to o[k-5]; the engine extends
-  // it by six more for the last stage. The rounding constant is folded in.
+  // it by six more for the last stage.
   assign centre_tail  = centre_line[5];
   assign centre_pick  = last ? far_centre : centre_line[5];
-  assign centre_next  = odd_arrival ? 17'(centre_pick) + 17'sd1 : centre_job;
+  assign centre_next  = odd_arrival ? centre_pick : centre_job;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

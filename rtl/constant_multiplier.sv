@@ -24,6 +24,21 @@ module constant_multiplier #(
 
   localparam int ROWS = ones_below(C_WIDTH);
 
+  // Each row is a shifted copy of a
+  function automatic logic [ROWS*WIDTH-1:0] known_mask();
+    logic [ROWS*WIDTH-1:0] mask;
+    mask = '1;
+    for (int i = 0; i < C_WIDTH; i++) begin
+      if (((CONSTANT >> i) & 1) == 1) begin
+        for (int k = i; k < i + A_WIDTH; k++)
+          mask[ones_below(i)*WIDTH + k] = 1'b0;
+      end
+    end
+    return mask;
+  endfunction
+
+  localparam logic [ROWS*WIDTH-1:0] KNOWN_MASK = known_mask();
+
   logic [ROWS*WIDTH-1:0] rows;
 
   for (genvar i = 0; i < C_WIDTH; i++) begin : g_bit
@@ -33,8 +48,9 @@ module constant_multiplier #(
   end
 
   carry_save_tree #(
-    .ROWS  (ROWS),
-    .WIDTH (WIDTH)
+    .ROWS       (ROWS),
+    .WIDTH      (WIDTH),
+    .KNOWN_MASK (KNOWN_MASK)
   ) u_tree (
     .rows  (rows),
     .sum   (sum),

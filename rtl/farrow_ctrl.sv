@@ -20,56 +20,43 @@ module farrow_ctrl (
   localparam int K6 = 43691;
 
   // ==========================================================================
-  // Transfer register
-  // ==========================================================================
-
-  logic [1:0]  transfer_count;
-  logic [31:0] transfer_data;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      transfer_count <= '0;
-      transfer_data  <= '0;
-    end else begin
-      transfer_count <= flush ? 2'd0 : in_count;
-      transfer_data  <= in_data;
-    end
-  end
-
-  // ==========================================================================
   // Sample window
   // ==========================================================================
 
   // Entry 0 is the newest sample received
-  logic [15:0] history [4];
-  logic [15:0] window  [5];
+  logic [1:0]  transfer_count;
+  logic [15:0] window      [5];
+  logic [15:0] window_next [5];
 
   always_comb begin
-    if (transfer_count[1]) begin
-      window[0] = transfer_data[31:16];
-      window[1] = transfer_data[15:0];
-      window[2] = history[0];
-      window[3] = history[1];
-      window[4] = history[2];
+    if (in_count[1]) begin
+      window_next[0] = in_data[31:16];
+      window_next[1] = in_data[15:0];
+      for (int i = 2; i < 5; i++)
+        window_next[i] = window[i - 2];
+    end else if (in_count[0]) begin
+      window_next[0] = in_data[15:0];
+      for (int i = 1; i < 5; i++)
+        window_next[i] = window[i - 1];
     end else begin
-      window[0] = transfer_data[15:0];
-      window[1] = history[0];
-      window[2] = history[1];
-      window[3] = history[2];
-      window[4] = history[3];
+      for (int i = 0; i < 5; i++)
+        window_next[i] = window[i];
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int i = 0; i < 4; i++)
-        history[i] <= '0;
+      transfer_count <= '0;
+      for (int i = 0; i < 5; i++)
+        window[i] <= '0;
     end else if (flush) begin
-      for (int i = 0; i < 4; i++)
-        history[i] <= '0;
-    end else if (transfer_count != 2'd0) begin
-      for (int i = 0; i < 4; i++)
-        history[i] <= window[i];
+      transfer_count <= '0;
+      for (int i = 0; i < 5; i++)
+        window[i] <= '0;
+    end else begin
+      transfer_count <= in_count;
+      for (int i = 0; i < 5; i++)
+        window[i] <= window_next[i];
     end
   end
 
@@ -100,6 +87,7 @@ module farrow_ctrl (
   // from the second newest sample received. The output is complete once it
   // falls below zero.
   logic [1:0]        next_integer;
+  logic [1:0]        integer_next;
   logic signed [2:0] first_integer;
   logic signed [2:0] second_integer;
   logic signed [2:0] third_integer;
@@ -114,17 +102,22 @@ module farrow_ctrl (
   assign third_integer  = second_integer + $signed({1'b0, buffer_delta[read_next]});
   assign taken          = {1'b0, emit_first} + {1'b0, emit_second};
 
+  always_comb begin
+    if (emit_second)
+      integer_next = third_integer[1:0];
+    else if (emit_first)
+      integer_next = second_integer[1:0];
+    else
+      integer_next = first_integer[1:0];
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       next_integer <= 2'd2;
     else if (flush)
       next_integer <= 2'd2;
-    else if (emit_second)
-      next_integer <= third_integer[1:0];
-    else if (emit_first)
-      next_integer <= second_integer[1:0];
     else
-      next_integer <= first_integer[1:0];
+      next_integer <= integer_next;
   end
 
   // ==========================================================================
@@ -132,15 +125,32 @@ module farrow_ctrl (
   // ==========================================================================
 
   // The first output's newest sample is window entry 0 or 1, the second
-  // output's is always entry 0
-  logic first_offset;
+  // output's is always entry 0. The first lane's taps are chosen from the
+  // next window and position and registered, so that no multiplexer sits
+  // between this register and the lane's adders.
+  logic        first_offset_next;
+  logic [15:0] first_taps [4];
 
-  assign first_offset = ~first_integer[0];
-  assign lane_valid   = {emit_second, emit_first};
+  assign first_offset_next = ~(integer_next[0] ^ in_count[0]);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int i = 0; i < 4; i++)
+        first_taps[i] <= '0;
+    end else if (flush) begin
+      for (int i = 0; i < 4; i++)
+        first_taps[i] <= '0;
+    end else begin
+      for (int i = 0; i < 4; i++)
+        first_taps[i] <= first_offset_next ? window_next[i + 1] : window_next[i];
+    end
+  end
+
+  assign lane_valid = {emit_second, emit_first};
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      lane_taps[16*(3 - i) +: 16]      = first_offset ? window[i + 1] : window[i];
+      lane_taps[16*(3 - i) +: 16]      = first_taps[i];
       lane_taps[64 + 16*(3 - i) +: 16] = window[i];
     end
   end
@@ -196,13 +206,17 @@ module farrow_ctrl (
   // Phase pipeline
   // ==========================================================================
 
-  logic [2:0]  stage_valid;
+  // Every multiplier array and every carry-propagate add takes a stage of
+  // its own. After a flush the first two phases reach the buffer on the
+  // seventh clock. The halfbands deliver no sample for six clocks and an
+  // output needs three samples, so the phases still arrive a clock early.
+  logic [5:0]  stage_valid;
   logic [17:0] mu      [2];
   logic [1:0]  delta_1 [2];
-  logic [15:0] a1_3    [2];
-  logic [15:0] a2_3    [2];
-  logic [15:0] a3_3    [2];
-  logic [1:0]  delta_3 [2];
+  logic [15:0] a1_6    [2];
+  logic [15:0] a2_6    [2];
+  logic [15:0] a3_6    [2];
+  logic [1:0]  delta_6 [2];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
@@ -210,7 +224,7 @@ module farrow_ctrl (
     else if (flush)
       stage_valid <= '0;
     else if (advance)
-      stage_valid <= {stage_valid[1:0], 1'b1};
+      stage_valid <= {stage_valid[4:0], 1'b1};
   end
 
   // Stage 1: fractions
@@ -231,40 +245,49 @@ module farrow_ctrl (
   for (genvar s = 0; s < 2; s++) begin : g_slot
     logic [35:0] square_sum;
     logic [35:0] square_carry;
-    logic [36:0] square_total;
     logic [33:0] a1_sum;
     logic [33:0] a1_carry;
-    logic [34:0] a1_total;
-    logic [17:0] square;
-    logic [15:0] a1_2;
+    logic [35:0] square_sum_2;
+    logic [35:0] square_carry_2;
+    logic [33:0] a1_sum_2;
+    logic [33:0] a1_carry_2;
     logic [17:0] mu_2;
     logic [1:0]  delta_2;
+    logic [36:0] square_total;
+    logic [34:0] a1_total;
+    logic [17:0] square_3;
+    logic [15:0] a1_3;
+    logic [17:0] mu_3;
+    logic [1:0]  delta_3;
     logic [35:0] cube_sum;
     logic [35:0] cube_carry;
-    logic [36:0] cube_total;
     logic [33:0] a2_sum;
     logic [33:0] a2_carry;
+    logic [35:0] cube_sum_4;
+    logic [35:0] cube_carry_4;
+    logic [33:0] a2_sum_4;
+    logic [33:0] a2_carry_4;
+    logic [15:0] a1_4;
+    logic [1:0]  delta_4;
+    logic [36:0] cube_total;
     logic [34:0] a2_total;
-    logic [17:0] cube;
+    logic [17:0] cube_5;
+    logic [15:0] a2_5;
+    logic [15:0] a1_5;
+    logic [1:0]  delta_5;
     logic [33:0] a3_sum;
     logic [33:0] a3_carry;
+    logic [33:0] a3_sum_6;
+    logic [33:0] a3_carry_6;
     logic [34:0] a3_total;
 
-    // Stage 2: mu squared and a1
+    // Stage 2: mu squared and a1 arrays
     carry_save_squarer #(
       .A_WIDTH (18)
     ) u_square (
       .a     (mu[s]),
       .sum   (square_sum),
       .carry (square_carry)
-    );
-
-    prefix_adder #(
-      .WIDTH (36)
-    ) u_square_adder (
-      .a   (square_sum),
-      .b   (square_carry),
-      .sum (square_total)
     );
 
     constant_multiplier #(
@@ -277,46 +300,65 @@ module farrow_ctrl (
       .carry (a1_carry)
     );
 
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        square_sum_2   <= '0;
+        square_carry_2 <= '0;
+        a1_sum_2       <= '0;
+        a1_carry_2     <= '0;
+        mu_2           <= '0;
+        delta_2        <= '0;
+      end else if (advance) begin
+        square_sum_2   <= square_sum;
+        square_carry_2 <= square_carry;
+        a1_sum_2       <= a1_sum;
+        a1_carry_2     <= a1_carry;
+        mu_2           <= mu[s];
+        delta_2        <= delta_1[s];
+      end
+    end
+
+    // Stage 3: mu squared and a1
+    prefix_adder #(
+      .WIDTH (36)
+    ) u_square_adder (
+      .a   (square_sum_2),
+      .b   (square_carry_2),
+      .sum (square_total)
+    );
+
     prefix_adder #(
       .WIDTH (34)
     ) u_a1_adder (
-      .a   (a1_sum),
-      .b   (a1_carry),
+      .a   (a1_sum_2),
+      .b   (a1_carry_2),
       .sum (a1_total)
     );
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        square  <= '0;
-        a1_2    <= '0;
-        mu_2    <= '0;
-        delta_2 <= '0;
+        square_3 <= '0;
+        a1_3     <= '0;
+        mu_3     <= '0;
+        delta_3  <= '0;
       end else if (advance) begin
-        square  <= square_total[35:18];
-        a1_2    <= a1_total[33:18];
-        mu_2    <= mu[s];
-        delta_2 <= delta_1[s];
+        square_3 <= square_total[35:18];
+        a1_3     <= a1_total[33:18];
+        mu_3     <= mu_2;
+        delta_3  <= delta_2;
       end
     end
 
-    // Stage 3: mu cubed and a2
+    // Stage 4: mu cubed and a2 arrays
     carry_save_multiplier #(
       .A_WIDTH  (18),
       .B_WIDTH  (18),
       .A_SIGNED (1'b0)
     ) u_cube (
-      .a     (square),
-      .b     (mu_2),
+      .a     (square_3),
+      .b     (mu_3),
       .sum   (cube_sum),
       .carry (cube_carry)
-    );
-
-    prefix_adder #(
-      .WIDTH (36)
-    ) u_cube_adder (
-      .a   (cube_sum),
-      .b   (cube_carry),
-      .sum (cube_total)
     );
 
     constant_multiplier #(
@@ -324,60 +366,104 @@ module farrow_ctrl (
       .C_WIDTH  (16),
       .CONSTANT (K6)
     ) u_a2 (
-      .a     (square),
+      .a     (square_3),
       .sum   (a2_sum),
       .carry (a2_carry)
+    );
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        cube_sum_4   <= '0;
+        cube_carry_4 <= '0;
+        a2_sum_4     <= '0;
+        a2_carry_4   <= '0;
+        a1_4         <= '0;
+        delta_4      <= '0;
+      end else if (advance) begin
+        cube_sum_4   <= cube_sum;
+        cube_carry_4 <= cube_carry;
+        a2_sum_4     <= a2_sum;
+        a2_carry_4   <= a2_carry;
+        a1_4         <= a1_3;
+        delta_4      <= delta_3;
+      end
+    end
+
+    // Stage 5: mu cubed and a2
+    prefix_adder #(
+      .WIDTH (36)
+    ) u_cube_adder (
+      .a   (cube_sum_4),
+      .b   (cube_carry_4),
+      .sum (cube_total)
     );
 
     prefix_adder #(
       .WIDTH (34)
     ) u_a2_adder (
-      .a   (a2_sum),
-      .b   (a2_carry),
+      .a   (a2_sum_4),
+      .b   (a2_carry_4),
       .sum (a2_total)
     );
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        cube       <= '0;
-        a1_3[s]    <= '0;
-        a2_3[s]    <= '0;
-        delta_3[s] <= '0;
+        cube_5  <= '0;
+        a2_5    <= '0;
+        a1_5    <= '0;
+        delta_5 <= '0;
       end else if (advance) begin
-        cube       <= cube_total[35:18];
-        a1_3[s]    <= a1_2;
-        a2_3[s]    <= a2_total[33:18];
-        delta_3[s] <= delta_2;
+        cube_5  <= cube_total[35:18];
+        a2_5    <= a2_total[33:18];
+        a1_5    <= a1_4;
+        delta_5 <= delta_4;
       end
     end
 
-    // a3 on the way into the buffer
+    // Stage 6: a3 array
     constant_multiplier #(
       .A_WIDTH  (18),
       .C_WIDTH  (16),
       .CONSTANT (K6)
     ) u_a3 (
-      .a     (cube),
+      .a     (cube_5),
       .sum   (a3_sum),
       .carry (a3_carry)
     );
 
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        a3_sum_6   <= '0;
+        a3_carry_6 <= '0;
+        a1_6[s]    <= '0;
+        a2_6[s]    <= '0;
+        delta_6[s] <= '0;
+      end else if (advance) begin
+        a3_sum_6   <= a3_sum;
+        a3_carry_6 <= a3_carry;
+        a1_6[s]    <= a1_5;
+        a2_6[s]    <= a2_5;
+        delta_6[s] <= delta_5;
+      end
+    end
+
+    // a3 on the way into the buffer
     prefix_adder #(
       .WIDTH (34)
     ) u_a3_adder (
-      .a   (a3_sum),
-      .b   (a3_carry),
+      .a   (a3_sum_6),
+      .b   (a3_carry_6),
       .sum (a3_total)
     );
 
-    assign a3_3[s] = a3_total[33:18];
+    assign a3_6[s] = a3_total[33:18];
   end
 
   // ==========================================================================
   // Buffer write and read
   // ==========================================================================
 
-  assign push = advance & stage_valid[2];
+  assign push = advance & stage_valid[5];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -389,10 +475,10 @@ module farrow_ctrl (
       end
     end else if (push) begin
       for (int s = 0; s < 2; s++) begin
-        buffer_a1[{write_half, s[0]}]    <= a1_3[s];
-        buffer_a2[{write_half, s[0]}]    <= a2_3[s];
-        buffer_a3[{write_half, s[0]}]    <= a3_3[s];
-        buffer_delta[{write_half, s[0]}] <= delta_3[s];
+        buffer_a1[{write_half, s[0]}]    <= a1_6[s];
+        buffer_a2[{write_half, s[0]}]    <= a2_6[s];
+        buffer_a3[{write_half, s[0]}]    <= a3_6[s];
+        buffer_delta[{write_half, s[0]}] <= delta_6[s];
       end
     end
   end

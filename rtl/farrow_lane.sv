@@ -81,67 +81,81 @@ module farrow_lane (
   end
 
   // ==========================================================================
-  // Stage 2: products in carry-save form
+  // Stage 2: products and x[n] in carry-save form
   // ==========================================================================
 
-  // With a1 to a3 below 2^16 every sum below fits in 37 bits
+  // One array takes the rows of all three products, x[n] and a constant.
+  // With a1 to a3 below 2^16 every sum below fits in 37 bits.
   localparam int WIDTH = 37;
+  localparam int ROWS  = 3*16 + 2;
 
-  logic [WIDTH-1:0] product_sum_next   [3];
-  logic [WIDTH-1:0] product_carry_next [3];
-  logic [WIDTH-1:0] product_sum        [3];
-  logic [WIDTH-1:0] product_carry      [3];
-  logic [15:0]      base_2;
+  // Each product row holds a coefficient with its sign bit inverted, and x[n]
+  // enters at bit 18 the same way. The constant row takes away the offsets of
+  // those sign bits and adds the rounding.
+  localparam logic [WIDTH-1:0] CONSTANT = (WIDTH'(1) << 17) - (WIDTH'(1) << 33) - 3 * (WIDTH'(16'hffff) << 19);
 
-  carry_save_multiplier #(
-    .A_WIDTH  (20),
-    .B_WIDTH  (16),
-    .A_SIGNED (1'b1),
-    .WIDTH    (WIDTH)
-  ) u_product_1 (
-    .a     (d1),
-    .b     (a1_1),
-    .sum   (product_sum_next[0]),
-    .carry (product_carry_next[0])
-  );
+  function automatic logic [ROWS*WIDTH-1:0] known_mask();
+    logic [ROWS*WIDTH-1:0] mask;
+    mask = '1;
+    for (int k = 0; k < 3; k++) begin
+      for (int i = 0; i < 16; i++) begin
+        for (int j = i; j < i + 20; j++)
+          mask[(16*k + i)*WIDTH + j] = 1'b0;
+      end
+    end
+    for (int j = 18; j < 34; j++)
+      mask[48*WIDTH + j] = 1'b0;
+    return mask;
+  endfunction
 
-  carry_save_multiplier #(
-    .A_WIDTH  (20),
-    .B_WIDTH  (16),
-    .A_SIGNED (1'b1),
-    .WIDTH    (WIDTH)
-  ) u_product_2 (
-    .a     (d2),
-    .b     (a2_1),
-    .sum   (product_sum_next[1]),
-    .carry (product_carry_next[1])
-  );
+  localparam logic [ROWS*WIDTH-1:0] KNOWN_MASK  = known_mask();
+  localparam logic [ROWS*WIDTH-1:0] KNOWN_VALUE = (ROWS*WIDTH)'(CONSTANT) << (49*WIDTH);
 
-  carry_save_multiplier #(
-    .A_WIDTH  (19),
-    .B_WIDTH  (16),
-    .A_SIGNED (1'b1),
-    .WIDTH    (WIDTH)
-  ) u_product_3 (
-    .a     (d3),
-    .b     (a3_1),
-    .sum   (product_sum_next[2]),
-    .carry (product_carry_next[2])
+  logic signed [19:0]    coefficient [3];
+  logic [15:0]           weight      [3];
+  logic [ROWS*WIDTH-1:0] rows;
+  logic [WIDTH-1:0]      final_sum;
+  logic [WIDTH-1:0]      final_carry;
+  logic [WIDTH-1:0]      sum_2;
+  logic [WIDTH-1:0]      carry_2;
+
+  assign coefficient[0] = d1;
+  assign coefficient[1] = d2;
+  assign coefficient[2] = 20'(d3);
+  assign weight[0]      = a1_1;
+  assign weight[1]      = a2_1;
+  assign weight[2]      = a3_1;
+
+  for (genvar k = 0; k < 3; k++) begin : g_product
+    for (genvar i = 0; i < 16; i++) begin : g_row
+      logic [19:0] partial;
+
+      assign partial = {~(coefficient[k][19] & weight[k][i]), coefficient[k][18:0] & {19{weight[k][i]}}};
+      assign rows[(16*k + i)*WIDTH +: WIDTH] = WIDTH'(partial) << i;
+    end
+  end
+
+  assign rows[48*WIDTH +: WIDTH] = WIDTH'({~base_1[15], base_1[14:0]}) << 18;
+  assign rows[49*WIDTH +: WIDTH] = CONSTANT;
+
+  carry_save_tree #(
+    .ROWS        (ROWS),
+    .WIDTH       (WIDTH),
+    .KNOWN_MASK  (KNOWN_MASK),
+    .KNOWN_VALUE (KNOWN_VALUE)
+  ) u_tree (
+    .rows  (rows),
+    .sum   (final_sum),
+    .carry (final_carry)
   );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int k = 0; k < 3; k++) begin
-        product_sum[k]   <= '0;
-        product_carry[k] <= '0;
-      end
-      base_2 <= '0;
+      sum_2   <= '0;
+      carry_2 <= '0;
     end else begin
-      for (int k = 0; k < 3; k++) begin
-        product_sum[k]   <= product_sum_next[k];
-        product_carry[k] <= product_carry_next[k];
-      end
-      base_2 <= base_1;
+      sum_2   <= final_sum;
+      carry_2 <= final_carry;
     end
   end
 
@@ -149,36 +163,14 @@ module farrow_lane (
   // Stage 3: sum, rounding and saturation
   // ==========================================================================
 
-  // x[n] enters at bit 18 with its sign bit inverted. The constant row
-  // carries the rounding and the offset of that sign bit.
-  localparam logic [WIDTH-1:0] CONSTANT = (WIDTH'(1) << 17) - (WIDTH'(1) << 33);
-
-  logic [8*WIDTH-1:0] rows;
-  logic [WIDTH-1:0]   final_sum;
-  logic [WIDTH-1:0]   final_carry;
   logic [WIDTH:0]     total;
   logic signed [18:0] sample_wide;
-
-  assign rows = {CONSTANT,
-                 WIDTH'({~base_2[15], base_2[14:0]}) << 18,
-                 product_carry[2], product_sum[2],
-                 product_carry[1], product_sum[1],
-                 product_carry[0], product_sum[0]};
-
-  carry_save_tree #(
-    .ROWS  (8),
-    .WIDTH (WIDTH)
-  ) u_tree (
-    .rows  (rows),
-    .sum   (final_sum),
-    .carry (final_carry)
-  );
 
   prefix_adder #(
     .WIDTH (WIDTH)
   ) u_adder (
-    .a   (final_sum),
-    .b   (final_carry),
+    .a   (sum_2),
+    .b   (carry_2),
     .sum (total)
   );
 

@@ -14,8 +14,6 @@ module history_bank #(
   input  logic [STAGES*32-1:0] write_data,
   input  logic                 read_request,
   input  logic [7:0]           read_address,
-  input  logic                 read_forward,
-  input  logic [31:0]          forward_data,
   output logic [31:0]          read_data
 );
 
@@ -25,9 +23,6 @@ module history_bank #(
   logic        read_chip_select_n;
   logic        request;
   logic [7:0]  address;
-  logic        forward;
-  logic        capture_forward;
-  logic        capture_request;
   logic        read_issued;
   logic        held;
   logic [31:0] sram_read_data;
@@ -53,29 +48,15 @@ module history_bank #(
     if (!rst_n) begin
       request <= 1'b0;
       address <= '0;
-      forward <= 1'b0;
     end else if (flush) begin
       request <= 1'b0;
-      forward <= 1'b0;
     end else if (tick) begin
       request <= read_request;
       address <= read_address;
-      forward <= read_forward;
     end
   end
 
   assign read_chip_select_n = ~(tick & request);
-
-  // Capture control
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      capture_forward <= 1'b0;
-      capture_request <= 1'b0;
-    end else if (tick) begin
-      capture_forward <= forward;
-      capture_request <= request;
-    end
-  end
 
   sky130_sram_1kbyte_1rw1r_32x256_8 u_sram (
     .clk0   (clk),
@@ -93,9 +74,10 @@ module history_bank #(
 
   // Read capture
   // Read data is valid only in the half cycle after the falling edge, so it
-  // is captured on the next edge even when that edge is a stall. If a stall
-  // follows the next read as well, the older word moves to capture_previous
-  // and held selects it until the engine's next tick.
+  // is captured on the next edge even when that edge is a stall, with no
+  // logic ahead of the register. If a stall follows the next read as well,
+  // the older word moves to capture_previous and held selects it until the
+  // engine's next tick. Words not requested are masked in the engine.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_issued <= 1'b0;
@@ -116,13 +98,7 @@ module history_bank #(
       capture_previous <= '0;
     end else if (read_issued) begin
       capture_previous <= capture;
-      if (capture_forward) begin
-        capture <= forward_data;
-      end else if (capture_request) begin
-        capture <= sram_read_data;
-      end else begin
-        capture <= '0;
-      end
+      capture          <= sram_read_data;
     end
   end
 

@@ -20,8 +20,10 @@ module prefix_adder #(
 
   localparam int LEVELS = level_count(WIDTH);
 
-  logic [WIDTH-1:0] group_propagate [LEVELS + 1];
-  logic [WIDTH-1:0] group_generate  [LEVELS + 1];
+  // The generate terms of every level are kept, because area mapping would
+  // otherwise fold the tree into a ripple carry chain.
+  logic [WIDTH-1:0]            group_propagate [LEVELS + 1];
+  (* keep *) logic [WIDTH-1:0] group_generate  [LEVELS + 1];
 
   assign group_propagate[0] = a ^ b;
   assign group_generate[0]  = a & b;
