@@ -93,7 +93,7 @@ and what it showed. The bench figures come from commit 95948bb.
      - Independent CI parts run in parallel; CI placement without the
        timing-driven and routability-driven modes.
      - CI time of the first full-size landing
-     - 15 min without mutants
+     - 20 min with coverage and mutants (34c9e87)
    * - DR-10
      - Two stages wrote one bank in the same clock at D = 64 and 128.
      - high
