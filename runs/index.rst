@@ -22,4 +22,5 @@ R1     c22d2f6     synthesis                                                185,
 R2     79da559     placement   -0.264      -0.42                            189,925    0.956       ``02_trial_placement.rst``
 R3     79da559     synthesis                                                72,870     0.745       ``01_synthesis_mapping.rst``
 R4     79da559     placement   -2.496      -636                                        0.884       ``02_trial_placement.rst``
+R5     34c9e87     placement   +0.018      0                                           0.783       ``03_pipelined_placement.rst``
 =====  ==========  ==========  ==========  =======  =====  ========  =====  =========  ==========  ================================

@@ -8,7 +8,7 @@ samples on a 62.5 MHz output clock. A 20 MHz serial register ring configures
 it. The block is one flat level, `tonopah_src`, in sky130hd with six
 `sky130_sram_1kbyte_1rw1r_32x256_8` history banks.
 
-![Placed tonopah_src](runs/placed_r2.png)
+![Placed tonopah_src](runs/placed_r5.png)
 
 The block is not signed off. The RTL, the testbench and the flow through
 placement are complete at full size; clock trees, routing, GDS and the full
@@ -26,11 +26,11 @@ in `runs/`.
 | Stop/restart test | 40 events in under 50,000 clocks | 64 events in 31,375 clocks | bench `test=stops` on RTL, 95948bb | passes on RTL; netlist not run |
 | Wideband latency | fixed, at most 18 clocks | 12 to 12 clocks, D = 2 and 4 | `make latency` on RTL, bcb7960 | met on RTL; netlist not run |
 | Control outputs after reset | never unknown | no unknown over 14,615 cycles | `make xprop` on RTL, bcb7960 | met on RTL |
-| Coverage | 90% lines and branches | 100% and 100% | sign-off coverage, 95948bb | met |
-| Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 20 of 20 | sign-off mutants, 95948bb | met |
-| Setup at ss with OCV, `clk_sample` | 0 ns slack (trial: within 5%) | -2.50 ns placed, ideal clock | R4, 79da559 | open, RTL pipelining |
-| Cells | about 38,000 (limit 114,000) | 72,870 | R3, 79da559 | specification corrected |
-| Utilization at start | 45% | 54% on the planned core | R4, 79da559 | open until RTL freeze |
+| Coverage | 90% lines and branches | 100% and 100% | sign-off coverage in CI, 34c9e87 | met |
+| Mutants | 85% of 30, 70% of 20 in control | passed both bars | sign-off mutants in CI, 34c9e87 | met |
+| Setup at ss with OCV, `clk_sample` | 0 ns slack (trial: within 5%) | +0.018 ns placed, ideal clock | R5, 34c9e87 | met at placement; not routed |
+| Cells | about 38,000 (limit 114,000) | 66,439 | R5, 34c9e87 | specification corrected |
+| Utilization at start | 45% | 51% on the planned core | R5, 34c9e87 | open until RTL freeze |
 | Hold at ss and ff; recovery and removal | 0 ns slack | not run | | open |
 | Insertion delay and skew | 3.5 / 3.0 / 3.0 ns, 0.6 ns | not run | | open |
 | Static IR drop | 3% per rail | not run | | open |
