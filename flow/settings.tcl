@@ -91,6 +91,33 @@ set place_density 0.50
 set utilization_max 60.0
 
 # ============================================================================
+# Clock trees
+# ============================================================================
+
+set clock_buffer     sky130_fd_sc_hd__clkbuf_16
+set clock_tree_root  sky130_fd_sc_hd__clkbuf_16
+set clock_tree_cells {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_16}
+
+# Stand-ins while the tree is built and delay buffers after it. The tree
+# builder leaves alone a net driven by one of its own cells, so this one
+# stays out of its list.
+set stand_in_cell    sky130_fd_sc_hd__clkbuf_8
+
+# Trunk columns and rows of register groups in each domain, none where the
+# tree starts at the root gate
+set clock_trunks {
+    clk_sample  6  2
+    clk_out     0  0
+    clk_ring    0  0
+}
+
+# Leaf clusters of the tree builder, in sinks and um
+set cluster_size     30
+set cluster_diameter 100
+
+set hold_margin 0.1
+
+# ============================================================================
 # Scan
 # ============================================================================
 

@@ -23,4 +23,5 @@ R2     79da559     placement   -0.264      -0.42                            189,
 R3     79da559     synthesis                                                72,870     0.745       ``01_synthesis_mapping.rst``
 R4     79da559     placement   -2.496      -636                                        0.884       ``02_trial_placement.rst``
 R5     34c9e87     placement   +0.018      0                                           0.783       ``03_pipelined_placement.rst``
+R6     79da559     clock tree                                                                  ``04_trial_clock_tree.rst``
 =====  ==========  ==========  ==========  =======  =====  ========  =====  =========  ==========  ================================

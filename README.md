@@ -11,8 +11,9 @@ it. The block is one flat level, `tonopah_src`, in sky130hd with six
 ![Placed tonopah_src](runs/placed_r5.png)
 
 The block is not signed off. The RTL, the testbench and the flow through
-placement are complete at full size; clock trees, routing, GDS and the full
-sign-off have not run yet, and the RTL is not frozen.
+placement are complete at full size, and a trial clock tree has been built;
+the sample tree misses its bounds, and routing, GDS and the full sign-off
+have not run yet. The RTL is not frozen.
 
 ## Targets and results
 
@@ -32,7 +33,7 @@ in `runs/`.
 | Cells | about 38,000 (limit 114,000) | 66,439 | R5, 34c9e87 | specification corrected |
 | Utilization at start | 45% | 51% on the planned core | R5, 34c9e87 | open until RTL freeze |
 | Hold at ss and ff; recovery and removal | 0 ns slack | not run | | open |
-| Insertion delay and skew | 3.5 / 3.0 / 3.0 ns, 0.6 ns | not run | | open |
+| Insertion delay and skew | 3.5 / 3.0 / 3.0 ns, 0.6 ns | trial tree at ss: 3.561 / 2.250 / 1.659 ns, skew 0.837 / 0.511 / 0.086 ns | R6, 79da559 | open for `clk_sample` |
 | Static IR drop | 3% per rail | not run | | open |
 | Layers | signals met1 to met4 | set in the flow; not routed | | open |
 | DRC, LVS, antennas | clean | not run | | open |
