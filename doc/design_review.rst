@@ -71,14 +71,14 @@ and what it showed. The bench figures come from commit 95948bb.
      - Phase pipeline ahead of the data; three lane stages with one
        multiplier array each.
      - placed timing at ss within 5% of the period
-     - open
+     - +0.018 ns placed (R5)
    * - DR-7
      - The sample tree might not reach the east end within 3.5 ns.
      - medium
      - East units packed against the bank array; scripted trunk from a central
        root gate.
      - trial clock tree at placement, insertion delay and skew script
-     - open
+     - sample tree 3.561 ns, skew 0.837 ns at ss, over (R6)
    * - DR-8
      - The floorplan did not fit as drawn and the read address pins faced away
        from the read data.
