@@ -63,6 +63,7 @@ project's sign-off tool, which judges every result.
 | `bash .ci/run` | the CI test command: sign-off function checks, the model tests, and the flow through global placement with the early sign-off and the floorplan check, in parallel |
 | `make model-test` | pytest of the reference model |
 | `make vectors` | regenerates `tests/cases/` from the model |
-| `make signoff` | rebuilds every stage from a clean checkout and runs the full sign-off |
+| `make signoff` | rebuilds the flow from a clean checkout and runs the full sign-off; the flow ends at placement so far, so the routing, timing and deck checks cannot pass yet |
+| `make latency`, `make xprop` | the project's latency and four-state reset checks on RTL |
 
 `build/` is a scratch folder and is never committed.
