@@ -19,9 +19,15 @@ leaf's arrival to the middle of the gated sinks'. The stage is a trial and is
 not yet part of ``make``.
 
 The trees were built on the R2 placement (RTL of commit 79da559) and measured
-at ss with placement parasitics by the project's clock report
-(``tests/clocks/clock_report.tcl``), over every register clock pin and the
-SRAMs' ``clk0`` and ``clk1``. The six builds differ in the number of trunk
+at ss with placement parasitics over every register clock pin and the SRAMs'
+``clk0`` and ``clk1``. The committed clock report
+(``tests/clocks/clock_report.tcl``) cannot measure a built tree: it compares
+database pin names, which keep the escape before a bracket, with timing names,
+which do not, so every bracketed sink counts as not reached. The figures below
+come from a scratch copy with that one comparison corrected. That copy also
+takes met3 capacitance from the LEF (0.086 fF/um) rather than the kit's
+correlated value (0.215 fF/um), so it reads about 0.3 ns low on the sample
+tree. Both faults of the report are open. The six builds differ in the number of trunk
 columns and rows and in the leaf cluster size and diameter.
 
 2 Result
