@@ -25,18 +25,18 @@ west to east.
 =====  =======  ==================  ============================================
 Edge   Layer    Span (um)           Order
 =====  =======  ==================  ============================================
-west   met3     566 to 826          ``rst_sample_n``, ``smp_stop_req``,
+west   met3     594 to 852          ``rst_sample_n``, ``smp_stop_req``,
                                     ``smp_stop_ack``, ``smp_valid``,
                                     ``smp_data[0..27]``, ``clk_sample``,
                                     ``smp_data[28..55]``
-east   met3     566 to 826          ``out_ready``, ``out_valid``,
+east   met3     594 to 852          ``out_ready``, ``out_valid``,
                                     ``rst_out_n``, ``out_data[0..31]``,
                                     ``clk_out``, ``out_data[32..63]``
 north  met2     200 to 480          ``ring_in_data``, ``ring_in_frame``,
                                     ``ring_stop_req``, ``rst_ring_n``,
                                     ``clk_ring``, ``ring_stop_ack``,
                                     ``ring_out_frame``, ``ring_out_data``
-south  met2     60 to 2,710         ``test_mode``, ``scan_en``, then each
+south  met2     60 to 2,800         ``test_mode``, ``scan_en``, then each
                                     chain's ``scan_in`` and ``scan_out``:
                                     9, 0 to 7, 8
 =====  =======  ==================  ============================================

@@ -31,10 +31,11 @@ set tap_pitch   14
 # Outline
 # ============================================================================
 
-# Core of 5,979 sites by 504 rows, from the 45% starting utilization
+# Core of 6,180 sites by 524 rows, 45% utilization of the frozen design's
+# 0.679 mm2 of cells and 1.144 mm2 of SRAM
 set core_origin  {10.12 10.88}
-set core_size    {2750.34 1370.88}
-set die_size     {2770.58 1392.64}
+set core_size    {2842.80 1425.28}
+set die_size     {2863.04 1447.04}
 
 # ============================================================================
 # SRAM banks
@@ -43,10 +44,10 @@ set die_size     {2770.58 1392.64}
 # Two rows of three, 60.22 um apart, so that the columns repeat every 540 um
 # with the power straps. Each row's top edge lies 0.8 um above a multiple of
 # 6.9 um, where the SRAM's pins route clean. The central channel is 258 um and
-# the outer channels 158 and 160 um.
-set bank_x       {604.90 1144.90 1684.90}
-set bank_lower_y 169.10
-set bank_upper_y 824.60
+# the outer channels 186 um.
+set bank_x       {658.90 1198.90 1738.90}
+set bank_lower_y 196.70
+set bank_upper_y 852.20
 set bank_halo    10.0
 set bank_size    {479.78 397.5}
 
@@ -71,10 +72,10 @@ set rail_width    0.48
 
 # Edge, layer and the span over which its pins are spread
 set pin_edges {
-    west   met3  566.0  826.0
-    east   met3  566.0  826.0
+    west   met3  594.0  852.0
+    east   met3  594.0  852.0
     north  met2  200.0  480.0
-    south  met2   60.0 2710.0
+    south  met2   60.0 2800.0
 }
 set pin_min_pitch 2.0
 set pin_layers    {met2 met3 met4}
@@ -90,32 +91,19 @@ set place_density 0.50
 # Cells, taps and macros over the core, after scan, taps and repair
 set utilization_max 60.0
 
-# ============================================================================
-# Clock trees
-# ============================================================================
+# Timing repair margins after the tree, at both corners (ns)
+set setup_margin 0.05
+set hold_margin  0.10
 
-set clock_buffer     sky130_fd_sc_hd__clkbuf_16
-set clock_tree_root  sky130_fd_sc_hd__clkbuf_16
-set clock_tree_cells {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_16}
-
-# Stand-ins while the tree is built and delay buffers after it. The tree
-# builder leaves alone a net driven by one of its own cells, so this one
-# stays out of its list.
-set stand_in_cell    sky130_fd_sc_hd__clkbuf_8
-
-# Trunk columns and rows of register groups in each domain, none where the
-# tree starts at the root gate
-set clock_trunks {
-    clk_sample  6  2
-    clk_out     0  0
-    clk_ring    0  0
+# Global-route capacity adjustments, and the router's end iteration
+set route_adjustments {
+    met1  0.45
+    met2  0.35
+    met3  0.10
+    met4  0.10
 }
-
-# Leaf clusters of the tree builder, in sinks and um
-set cluster_size     30
-set cluster_diameter 100
-
-set hold_margin 0.1
+set route_end_iteration 64
+set fill_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 
 # ============================================================================
 # Scan
