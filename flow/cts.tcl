@@ -4,8 +4,40 @@
 
 source [file join [file dirname [info script]] load.tcl]
 
+# ============================================================================
+# Settings
+# ============================================================================
+
+set clock_buffer     sky130_fd_sc_hd__clkbuf_16
+set clock_tree_root  sky130_fd_sc_hd__clkbuf_16
+set clock_tree_cells {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_16}
+
+# Stand-ins while the tree is built, and delay buffers after it. The tree
+# builder leaves alone a net that one of its own cells drives, so this cell
+# stays out of its list.
+set stand_in_cell    sky130_fd_sc_hd__clkbuf_8
+
+# Columns and rows of register groups in each domain, none where the tree
+# starts at the root gate
+set clock_trunks {
+    clk_sample  8  2
+    clk_out     0  0
+    clk_ring    0  0
+}
+
+# Branch buffers below the column taps are kept: with the taps driving the
+# leaf buffers directly, the slow corner's insertion delay rose 0.3 ns
+set collapse_branches 0
+
+# Leaf clusters of the tree builder (sinks, um)
+set cluster_size     45
+set cluster_diameter 150
+
+# Register leaves that arrive this much before a domain's latest get one
+# buffer more (ns)
+set leaf_spread      0.5
+
 open_stage [file join $build_dir placed.odb]
-set block [ord::get_db_block]
 
 # Padding keeps conb_1 from abutting cells beside which it breaks npc.2
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
@@ -15,7 +47,13 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 # ============================================================================
 
 proc pin_location {pin} {
-    lassign [[lindex [sta::sta_to_db_pin $pin] 0] getAvgXY] found x y
+    set iterm [lindex [sta::sta_to_db_pin $pin] 0]
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        set box [[$iterm getInst] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
     list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]
 }
 
@@ -114,11 +152,14 @@ proc group_driver {net pins location name} {
     list $driver [output_net $driver]
 }
 
-# The port gets a buffer at its pin, and the root gate moves to the centre of
-# its sinks. The gated registers fall into columns and rows of equal count,
-# each of which gets a tree of its own. The free-running sinks (controller,
-# reset synchronizer) and the SRAM clock pins form groups of their own, which
-# are balanced after the tree.
+# The root gate moves beside the clock port, so that it sees a sharp edge,
+# and a trunk buffer beside it drives the root net to the centre of the
+# domain. The gated registers fall into columns and rows of equal count, each
+# group with a tree of its own. A tap for each column on the domain's centre
+# line drives the groups of its column, and a spine buffer at the centre for
+# each half drives the taps. The free-running sinks (controller, reset
+# synchronizer) and the SRAM clock pins form groups of their own, which are
+# balanced after the tree.
 proc build_domain {clock columns rows} {
     global clock_buffer
 
@@ -141,99 +182,175 @@ proc build_domain {clock columns rows} {
         }
     }
 
-    # Port buffer
+    # Root gate at the port, inside the core
     set block [ord::get_db_block]
     set core [$block getCoreArea]
     set pin_box [[$block findBTerm $port] getBBox]
     set port_x [ord::dbu_to_microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
     set port_y [ord::dbu_to_microns [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
-    set port_x [expr {min(max($port_x, [ord::dbu_to_microns [$core xMin]] + 5.0), [ord::dbu_to_microns [$core xMax]] - 10.0)}]
-    set port_y [expr {min(max($port_y, [ord::dbu_to_microns [$core yMin]] + 5.0), [ord::dbu_to_microns [$core yMax]] - 5.0)}]
-    set port_buffer [insert_buffer -buffer_cell $clock_buffer -net $port -location [list $port_x $port_y] \
-                         -buffer_name ${clock}_port -net_name ${clock}_root]
-    set root_net [output_net $port_buffer]
+    set port_x [expr {min(max($port_x, [ord::dbu_to_microns [$core xMin]] + 10.0), [ord::dbu_to_microns [$core xMax]] - 20.0)}]
+    set port_y [expr {min(max($port_y, [ord::dbu_to_microns [$core yMin]] + 10.0), [ord::dbu_to_microns [$core yMax]] - 10.0)}]
+    move_instance $gate $port_x $port_y
 
-    # Free-running leaf, driven from beside the port buffer
-    lassign [group_driver $root_net $free_pins [list $port_x $port_y] ${clock}_free] free_driver free_net
+    # Free-running leaf, driven from beside the gate
+    lassign [group_driver $port $free_pins [list $port_x $port_y] ${clock}_free] free_driver free_net
     set tree_nets [list $free_net]
-    set balanced [list [list $free_driver $free_pins]]
+    set balanced [list [list $free_driver $free_pins $port_x $port_y]]
 
-    # Root gate
+    # Trunk buffer beside the gate, driving the root net to the centre
     lassign [pin_box [concat $registers $macro_pins]] x_min y_min x_max y_max
     set centre_x [expr {($x_min + $x_max) / 2.0}]
     set centre_y [expr {($y_min + $y_max) / 2.0}]
-    move_instance $gate $centre_x $centre_y
+    set feed $gated_net
+    if {$columns > 0} {
+        set trunk [insert_buffer -buffer_cell $clock_buffer -net $gated_net -location [list $port_x $port_y] \
+                       -buffer_name ${clock}_trunk -net_name ${clock}_trunk]
+        set feed [output_net $trunk]
+    }
 
-    # SRAM clock pins, driven from beside the gate
+    # SRAM clock pins, driven from the centre
     if {[llength $macro_pins] > 0} {
-        lassign [group_driver $gated_net $macro_pins [list $centre_x $centre_y] ${clock}_banks] macro_driver macro_net
+        lassign [group_driver $feed $macro_pins [list $centre_x $centre_y] ${clock}_banks] macro_driver macro_net
         lappend tree_nets $macro_net
-        lappend balanced [list $macro_driver $macro_pins]
+        lappend balanced [list $macro_driver $macro_pins $centre_x $centre_y]
     }
 
+    # Without columns the builder's tree starts at the gate
     if {$columns == 0} {
-        lappend tree_nets $gated_net
-        return [list $tree_nets {} $registers $balanced]
+        lassign [group_driver $feed $registers [pin_centroid $registers] ${clock}_group] driver net
+        lappend tree_nets $net
+        return [list $tree_nets [list $driver 0] $registers $balanced]
     }
 
-    # Register groups
+    # Register groups in columns, each column with a tap on the spine
+    set trunk_nets [list $feed]
+    set spine_loads {west {} east {}}
     set stand_ins {}
     set group 0
+    set column 0
     foreach column_pins [split_pins $registers 0 $columns] {
+        set tap_loads {}
         foreach group_pins [split_pins $column_pins 1 $rows] {
-            lassign [group_driver $gated_net $group_pins [pin_centroid $group_pins] ${clock}_group_$group] driver net
+            lassign [group_driver $feed $group_pins [pin_centroid $group_pins] ${clock}_group_$group] driver net
             lappend tree_nets $net
-            lappend stand_ins $driver
+            lappend stand_ins $driver 1
+            lappend tap_loads [get_pins -of_objects $driver -filter "direction == input"]
             incr group
         }
+        set tap_x [lindex [pin_centroid $column_pins] 0]
+        set tap [insert_buffer -buffer_cell $clock_buffer -net $feed -load_pins $tap_loads \
+                     -location [list $tap_x $centre_y] -buffer_name ${clock}_tap_$column -net_name ${clock}_tap_$column]
+        set side [expr {$tap_x < $centre_x ? "west" : "east"}]
+        dict lappend spine_loads $side [get_pins -of_objects $tap -filter "direction == input"]
+        lappend trunk_nets [output_net $tap]
+        incr column
     }
 
-    # The root net runs from the port to the centre at double width and spacing
-    assign_ndr -ndr clock_trunk -net $root_net
+    # A spine buffer at the centre for each half, so that every tap sees the
+    # same wire from the trunk
+    dict for {side loads} $spine_loads {
+        if {[llength $loads] == 0} continue
+        set spine [insert_buffer -buffer_cell $clock_buffer -net $feed -load_pins $loads \
+                       -location [list [expr {$centre_x + ($side eq "west" ? -12.0 : 12.0)}] $centre_y] \
+                       -buffer_name ${clock}_spine_$side -net_name ${clock}_spine_$side]
+        lappend trunk_nets [output_net $spine]
+    }
+
+    # The trunk is routed at double width and spacing
+    foreach net $trunk_nets {
+        assign_ndr -ndr clock_trunk -net $net
+    }
 
     return [list $tree_nets $stand_ins $registers $balanced]
 }
 
-# The tree builder moves each group's stand-in beside the group's root
-# buffer. The stand-in becomes the group's trunk buffer beside the gate, and
-# the root buffer leaves, so that the trunk buffer drives the first branches
-# of the group's tree directly.
-proc make_trunk_buffer {driver index} {
-    global clock_buffer
-    set block [ord::get_db_block]
-    set trunk [sta::sta_to_db_inst $driver]
-    set trunk_net [[$trunk findITerm X] getNet]
-    set root {}
-    foreach iterm [$trunk_net getITerms] {
-        if {[$iterm getInst] ne $trunk} {
-            lappend root [$iterm getInst]
+# A register group's stand-in leaves once the tree is built. Below a column
+# tap the builder's root and branch buffers go too, so that the tap drives the
+# group's leaf buffers directly when collapse_branches is set.
+proc remove_stand_in {driver with_root} {
+    set instance [sta::sta_to_db_inst $driver]
+    set input [[$instance findITerm A] getNet]
+    set removed [list $instance]
+    if {$with_root} {
+        set loads {}
+        foreach iterm [[[$instance findITerm X] getNet] getITerms] {
+            if {[$iterm getInst] ne $instance} {
+                lappend loads [$iterm getInst]
+            }
         }
+        if {[llength $loads] != 1} {
+            error "cts: [$instance getName] drives [llength $loads] cells, not one root buffer"
+        }
+        lappend removed [lindex $loads 0]
     }
-    if {[llength $root] != 1} {
-        error "cts: [$trunk getName] drives [llength $root] cells, not one root buffer"
-    }
-    set root_net [[$root findITerm X] getNet]
-    foreach iterm [$root_net getITerms] {
-        if {[$iterm getInst] ne $root} {
+    set output [[[lindex $removed end] findITerm X] getNet]
+    foreach iterm [$output getITerms] {
+        if {[$iterm getInst] ne [lindex $removed end]} {
             $iterm disconnect
-            $iterm connect $trunk_net
+            $iterm connect $input
         }
     }
-    odb::dbInst_destroy $root
-    odb::dbNet_destroy $root_net
+    foreach cell $removed {
+        set net [[$cell findITerm X] getNet]
+        odb::dbInst_destroy $cell
+        odb::dbNet_destroy $net
+    }
 
-    # Trunk buffers stand in two columns beside the gate
-    foreach iterm [[[$trunk findITerm A] getNet] getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set gate [$iterm getInst]
+    # Branch buffers between the tap and the leaf buffers can go as well
+    if {$with_root && $::collapse_branches} {
+        set branch [first_branch $input]
+        while {$branch ne ""} {
+            set output [[$branch findITerm X] getNet]
+            foreach iterm [$output getITerms] {
+                if {[$iterm getInst] ne $branch} {
+                    $iterm disconnect
+                    $iterm connect $input
+                }
+            }
+            odb::dbInst_destroy $branch
+            odb::dbNet_destroy $output
+            set branch [first_branch $input]
         }
     }
-    lassign [$gate getLocation] gate_x gate_y
-    set offset_x [expr {$index % 2 == 0 ? -12.0 : 12.0}]
-    set offset_y [expr {($index / 2) * 2.72 - 10.88}]
-    $trunk swapMaster [[ord::get_db] findMaster $clock_buffer]
-    $trunk setLocation [expr {$gate_x + [ord::microns_to_dbu $offset_x]}] [expr {$gate_y + [ord::microns_to_dbu $offset_y]}]
-    assign_ndr -ndr clock_trunk -net [$trunk_net getName]
+}
+
+proc first_branch {net} {
+    foreach iterm [$net getITerms] {
+        set name [[$iterm getInst] getName]
+        if {[$iterm isInputSignal] && [string match clkbuf_* $name] && ![string match clkbuf_leaf_* $name]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+# ============================================================================
+# Early leaves
+# ============================================================================
+
+# Where the builder's tree is uneven, some registers hang one stage higher
+# than the rest. Every net of register clock pins that arrives more than the
+# allowed spread before the domain's latest gets one buffer more ahead of
+# those pins.
+proc lift_early_leaves {domains} {
+    global stand_in_cell leaf_spread
+    estimate_parasitics -placement
+    foreach {clock registers balanced} $domains {
+        set leaves {}
+        foreach pin $registers {
+            dict lappend leaves [get_full_name [get_nets -of_objects $pin]] $pin
+        }
+        set latest [tcl::mathfunc::max {*}[arrivals $registers]]
+        set lifted 0
+        dict for {net pins} $leaves {
+            if {$latest - [mean [arrivals $pins]] > $leaf_spread} {
+                insert_buffer -buffer_cell $stand_in_cell -load_pins $pins \
+                    -location [pin_centroid $pins] -buffer_name ${clock}_lift -net_name ${clock}_lift
+                incr lifted
+            }
+        }
+        puts "cts: $clock [dict size $leaves] leaf nets, $lifted lifted by one buffer"
+    }
 }
 
 # ============================================================================
@@ -263,8 +380,8 @@ proc add_delay {clock driver count} {
     global stand_in_cell
     set input [get_pins -of_objects $driver -filter "direction == input"]
     for {set i 0} {$i < $count} {incr i} {
-        insert_buffer -buffer_cell $stand_in_cell -net [get_full_name [get_nets -of_objects $input]] \
-            -load_pins $input -location [pin_location $input] -buffer_name ${clock}_delay -net_name ${clock}_delay
+        insert_buffer -buffer_cell $stand_in_cell -load_pins $input -location [pin_location $input] \
+            -buffer_name ${clock}_delay -net_name ${clock}_delay
     }
 }
 
@@ -273,6 +390,12 @@ proc add_delay {clock driver count} {
 # gives the step, and the rest follow in one pass, since each timing update of
 # the whole block is slow.
 proc balance_groups {domains} {
+    foreach {clock registers balanced} $domains {
+        foreach group $balanced {
+            lassign $group driver pins x y
+            move_instance $driver $x $y
+        }
+    }
     estimate_parasitics -placement
     set first {}
     foreach {clock registers balanced} $domains {
@@ -316,7 +439,7 @@ proc balance_groups {domains} {
 # Trees
 # ============================================================================
 
-create_ndr -name clock_trunk -width {met3:met4 2*} -spacing {met3:met4 2*}
+create_ndr -name clock_trunk -width {li1:met2 *1 met3:met4 *2 met5 *1} -spacing {met3:met4 *2}
 
 set tree_nets {}
 set stand_ins {}
@@ -334,16 +457,66 @@ clock_tree_synthesis -clk_nets $tree_nets -root_buf $clock_tree_root -buf_list $
     -sink_clustering_enable -sink_clustering_size $cluster_size -sink_clustering_max_diameter $cluster_diameter \
     -repair_clock_nets -dont_use_dummy_load
 
-set index 0
-foreach driver $stand_ins {
-    make_trunk_buffer $driver $index
-    incr index
+# A net that the builder skipped still drives its sinks directly
+foreach net $tree_nets {
+    foreach pin [input_pins $net] {
+        set cell [get_property [get_cells -of_objects $pin] ref_name]
+        if {$cell ni [concat $clock_tree_cells $clock_tree_root]} {
+            error "cts: the tree builder left $net unbuilt, it drives $cell"
+        }
+    }
+}
+
+foreach {driver with_root} $stand_ins {
+    remove_stand_in $driver $with_root
 }
 
 set_propagated_clock [all_clocks]
+lift_early_leaves $domains
 balance_groups $domains
 
 detailed_placement
 check_placement -verbose
-estimate_parasitics -placement
 save_stage cts
+
+# ============================================================================
+# Timing repair
+# ============================================================================
+
+# Port budgets count from the mean clock arrival once the tree is built, so
+# the constraints are read again
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+# ============================================================================
+# Reports
+# ============================================================================
+
+proc worst_path_slack {delay scene} {
+    set paths [find_timing_paths -path_delay $delay -scenes $scene -sort_by_slack -group_path_count 1]
+    get_property [lindex $paths 0] slack
+}
+
+estimate_parasitics -placement
+set report [open [file join $build_dir cts_timing.rpt] w]
+foreach {check delay} {setup max hold min} {
+    foreach scene {slow fast} {
+        set line [format "%s_slack_%s_ns %.3f" $check $scene [worst_path_slack $delay $scene]]
+        puts $report $line
+        puts "cts: $line"
+    }
+}
+close $report
+report_design_area
+report_tns -digits 3
+report_checks -path_delay max -scenes slow -group_path_count 3 -format full_clock_expanded \
+    > [file join $build_dir cts_paths.rpt]
+report_checks -path_delay min -scenes fast -group_path_count 3 -format full_clock_expanded \
+    >> [file join $build_dir cts_paths.rpt]
+
+save_stage cts_repaired

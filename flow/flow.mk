@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# flow.mk  Synthesis, floorplan and placement targets
+# flow.mk  Synthesis, floorplan, placement and clock tree targets
 # ----------------------------------------------------------------------------
 
 SHELL        := /bin/bash
@@ -18,8 +18,12 @@ RTL_FILES    := $(shell python3 -c "import json; print(' '.join(json.load(open('
 FLOW_SDC     := constraints/tonopah_src_func.sdc
 STAGE_TCL    := flow/settings.tcl flow/load.tcl
 CHECK_DB     ?= $(FLOW_BUILD)/placed.odb
+FINAL_DIR    := $(FLOW_BUILD)/final
+KIT_PLATFORM := $(FLOW_HOME)/platforms/sky130hd
+SRAM_GDS     := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_1kbyte_1rw1r_32x256_8.gds
+PYTHON_EXE   ?= python3
 
-.PHONY: synth floorplan place ci-place floorplan-check platform-views FORCE
+.PHONY: synth floorplan place cts route final gds power-sources ci-place floorplan-check platform-views FORCE
 
 # ============================================================================
 # Content stamps
@@ -50,6 +54,21 @@ $(FLOW_BUILD)/global.inputs: $(FLOW_BUILD)/pdn.odb flow/global_place.tcl flow/sc
 	$(content_stamp)
 
 $(FLOW_BUILD)/placed.inputs: $(FLOW_BUILD)/global.odb flow/detail_place.tcl $(STAGE_TCL) $(FLOW_SDC) FORCE
+	$(content_stamp)
+
+$(FLOW_BUILD)/cts.inputs: $(FLOW_BUILD)/placed.odb flow/cts.tcl $(STAGE_TCL) $(FLOW_SDC) FORCE
+	$(content_stamp)
+
+$(FLOW_BUILD)/grt.inputs: $(FLOW_BUILD)/cts_repaired.odb flow/global_route.tcl $(STAGE_TCL) $(FLOW_SDC) FORCE
+	$(content_stamp)
+
+$(FLOW_BUILD)/route.inputs: $(FLOW_BUILD)/grt.odb flow/detail_route.tcl $(STAGE_TCL) FORCE
+	$(content_stamp)
+
+$(FLOW_BUILD)/final.inputs: $(FLOW_BUILD)/route.odb flow/finish.tcl $(STAGE_TCL) $(FLOW_SDC) FORCE
+	$(content_stamp)
+
+$(FLOW_BUILD)/gds.inputs: $(FINAL_DIR)/6_final.def $(SRAM_VIEWS) FORCE
 	$(content_stamp)
 
 # ============================================================================
@@ -96,6 +115,53 @@ floorplan: $(FLOW_BUILD)/pdn.odb
 place: $(FLOW_BUILD)/placed.odb
 
 # ============================================================================
+# Clock trees and repair
+# ============================================================================
+
+# cts.odb holds the trees, cts_repaired.odb the trees after timing repair
+$(FLOW_BUILD)/cts.odb $(FLOW_BUILD)/cts_repaired.odb &: $(FLOW_BUILD)/cts.inputs
+	set -o pipefail; $(OPENROAD_RUN) flow/cts.tcl 2>&1 | tee $(FLOW_BUILD)/logs/cts.log
+
+cts: $(FLOW_BUILD)/cts_repaired.odb
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+$(FLOW_BUILD)/grt.odb: $(FLOW_BUILD)/grt.inputs
+	set -o pipefail; $(OPENROAD_RUN) flow/global_route.tcl 2>&1 | tee $(FLOW_BUILD)/logs/global_route.log
+
+$(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/route.inputs
+	set -o pipefail; $(OPENROAD_RUN) flow/detail_route.tcl 2>&1 | tee $(FLOW_BUILD)/logs/detail_route.log
+
+route: $(FLOW_BUILD)/route.odb
+
+# ============================================================================
+# Fill, final views and GDS
+# ============================================================================
+
+$(FINAL_DIR)/6_final.odb $(FINAL_DIR)/6_final.def $(FINAL_DIR)/6_final.v &: $(FLOW_BUILD)/final.inputs
+	set -o pipefail; QT_QPA_PLATFORM=offscreen $(OPENROAD_RUN) flow/finish.tcl 2>&1 | tee $(FLOW_BUILD)/logs/finish.log
+
+final: $(FINAL_DIR)/6_final.odb
+
+# KLayout finds the LEFs named in its technology file from the DEF's folder,
+# so the file is written there
+$(FINAL_DIR)/6_final.gds: $(FLOW_BUILD)/gds.inputs
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	    --template $(KIT_PLATFORM)/sky130hd.lyt --output $(FINAL_DIR)/klayout.lyt \
+	    --lef-files $(KIT_PLATFORM)/lef/sky130_fd_sc_hd.tlef $(KIT_PLATFORM)/lef/sky130_fd_sc_hd_merged.lef \
+	        $(PLATFORM_BUILD)/sky130_sram_1kbyte_1rw1r_32x256_8.lef \
+	    --reference-dir $(FINAL_DIR)
+	set -o pipefail; klayout -zz -rd design_name=tonopah_src -rd in_def=$(FINAL_DIR)/6_final.def \
+	    -rd in_files="$(KIT_PLATFORM)/gds/sky130_fd_sc_hd.gds $(SRAM_GDS)" -rd seal_file= \
+	    -rd out_file=$(FINAL_DIR)/6_final.gds -rd tech_file=$(FINAL_DIR)/klayout.lyt -rd layer_map= \
+	    -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(FLOW_BUILD)/logs/gds.log
+	! grep -E "^\[ERROR\]|WARN.*via" $(FLOW_BUILD)/logs/gds.log
+
+gds: $(FINAL_DIR)/6_final.gds
+
+# ============================================================================
 # CI path
 # ============================================================================
 
@@ -124,5 +190,14 @@ floorplan-check: $(CHECK_DB)
 	else \
 	    grep "^FAIL" $(FLOW_BUILD)/logs/floorplan_check_bad.log; \
 	fi
+
+
+# ============================================================================
+# IR feed points
+# ============================================================================
+
+# Rewrites the committed feed points from the power grid
+power-sources: $(FLOW_BUILD)/pdn.odb
+	CHECK_DB=$(FLOW_BUILD)/pdn.odb $(OPENROAD_RUN) flow/power_sources.tcl
 
 FORCE:

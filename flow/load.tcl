@@ -35,3 +35,23 @@ proc save_stage {name} {
     global build_dir
     write_db [file join $build_dir $name.odb]
 }
+
+# Worst setup and hold slack at each corner, to the log and to STAGE_timing.rpt
+proc report_stage_timing {stage} {
+    global build_dir
+    set report [open [file join $build_dir ${stage}_timing.rpt] w]
+    foreach {check delay} {setup max hold min} {
+        foreach scene {slow fast} {
+            set paths [find_timing_paths -path_delay $delay -scenes $scene -sort_by_slack -group_path_count 1]
+            set line [format "%s_slack_%s_ns %.3f" $check $scene [get_property [lindex $paths 0] slack]]
+            puts $report $line
+            puts "$stage: $line"
+        }
+    }
+    close $report
+    report_tns -digits 3
+    report_checks -path_delay max -scenes slow -group_path_count 3 -format full_clock_expanded \
+        > [file join $build_dir ${stage}_paths.rpt]
+    report_checks -path_delay min -scenes fast -group_path_count 3 -format full_clock_expanded \
+        >> [file join $build_dir ${stage}_paths.rpt]
+}

@@ -2,7 +2,7 @@
 # tonopah_src.toml  Sign-off configuration of the flat block
 # ----------------------------------------------------------------------------
 
-include  = "signoff/tonopah_src.limits.toml"
+include  = ["signoff/tonopah_src.limits.toml", "signoff/tonopah_src.power.toml"]
 design   = "design.json"
 patience = 4
 
@@ -39,3 +39,89 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and chains are inserted after synthesis"
+
+# ============================================================================
+# Crossings
+# ============================================================================
+
+# The block specification's crossing table (section 3) lists every signal
+# below with its scheme.
+
+# Reset ports
+# The scan modes drive every reset pin from its port, so this entry holds in
+# func only. Shift mode is not searched for crossings.
+[[crossing]]
+scheme = "reset"
+from   = ["rst_sample_n", "rst_out_n", "rst_ring_n"]
+to     = ["u_smp_reset.release_chain", "u_out_reset.release_chain", "u_ring_reset.release_chain"]
+modes  = ["func"]
+reason = "each reset port asserts asynchronously and is released by its domain's two-flop synchronizer on the free-running leaf (Block Specification, section 3)"
+
+# Ring commands
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring_regs.smp_command_request", "u_ring_regs.out_command_request"]
+to     = ["u_smp_ctrl.g_command.u_request_sync.chain", "u_out_ctrl.g_command.u_request_sync.chain"]
+reason = "stop and restart command requests of the four-phase handshake, held until the target's acknowledge returns (Block Specification, section 4.2)"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_regs.smp_command_restart", "u_ring_regs.out_command_restart"]
+to     = ["u_smp_ctrl.stop_flag", "u_out_ctrl.stop_flag", "u_smp_config.bypass", "u_smp_config.stages", "u_smp_config.step_copy"]
+reason = "the command kind is set with the request and held until the acknowledge returns, and the target takes it only at the commit, three clocks after its synchronized request is first seen (Block Specification, section 4.2)"
+
+# Configuration
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_regs.decim", "u_ring_regs.step"]
+to     = ["u_smp_config.bypass", "u_smp_config.stages", "u_smp_config.step_copy"]
+reason = "DECIM and STEP ignore writes while a sample command is in flight, and the sample domain copies them only at the commit of a ring restart command, while it is stopped (Block Specification, section 4.2)"
+
+# Acknowledges and status into the ring
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_smp_ctrl.command_ack", "u_out_ctrl.command_ack"]
+to     = ["u_ring_regs.u_smp_ack_sync.chain", "u_ring_regs.u_out_ack_sync.chain"]
+reason = "command acknowledges of the four-phase handshake, held until the request falls (Block Specification, section 4.2)"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_smp_ctrl.acknowledge", "u_out_ctrl.acknowledge"]
+to     = ["u_ring_regs.u_smp_stopped_sync.chain", "u_ring_regs.u_out_stopped_sync.chain"]
+reason = "domain stopped levels read as SMP_STOPPED and OUT_STOPPED (Interface Specification, section 4.2)"
+
+# Synthesis merges the top bit of each Gray count with the equal top bit of
+# its binary count, so both names are listed
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_fifo.u_discard.count_gray", "u_fifo.u_discard.count_binary[15]", "u_fifo.u_overflow.count_gray", "u_fifo.u_overflow.count_binary[15]"]
+to     = ["u_ring_regs.g_count_sync*.u_discard_sync.chain", "u_ring_regs.g_count_sync*.u_overflow_sync.chain"]
+reason = "DISCARD and OVERFLOW counts kept in Gray code from registers, one bit changing per count (Block Specification, section 2.7)"
+
+# Output FIFO pointers
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_fifo.u_write_pointer.count_gray", "u_fifo.u_write_pointer.count_binary[3]", "u_fifo.u_read_pointer.count_gray", "u_fifo.u_read_pointer.count_binary[3]"]
+to     = ["u_fifo.g_write_gray_sync*.u_sync.chain", "u_fifo.g_read_gray_sync*.u_sync.chain"]
+stages = 3
+reason = "FIFO pointers in Gray code from registers, through three-flop synchronizers (Block Specification, section 2.7)"
+
+# Output FIFO reset handshake and output running level
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_fifo.u_write_reset.pending", "u_fifo.u_write_reset.ack", "u_fifo.u_read_reset.pending", "u_fifo.u_read_reset.ack"]
+to     = ["u_fifo.u_read_reset.u_pending_sync.chain", "u_fifo.u_read_reset.u_ack_sync.chain", "u_fifo.u_write_reset.u_pending_sync.chain", "u_fifo.u_write_reset.u_ack_sync.chain"]
+reason = "reset-pending and clear acknowledge levels of the FIFO reset handshake, each held until the other side answers (Block Specification, section 4.4)"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_out_ctrl.gate_enable"]
+to     = ["u_fifo.u_running_sync.chain"]
+reason = "output gate enable as a running level, which makes the write side drop completed words while the output is stopped (Block Specification, section 2.7)"
+
+# Output FIFO entries
+[[crossing]]
+scheme = "qualified"
+from   = ["u_fifo.entry"]
+to     = ["u_fifo.staged_word"]
+reason = "an entry is copied only once the synchronized write pointer has passed it, so it holds still while it is read, and a copy that rst_sample_n disturbs is dropped from the staging registers before it is presented (Block Specification, sections 2.7 and 4.4)"
