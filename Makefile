@@ -8,7 +8,8 @@ BUILD    := build
 PYTHON   ?= python3
 export FLOW_HOME ?= /opt/orfs/flow
 
-.PHONY: all ci ci-model ci-function ci-flow ci-scripts floorplan-check-ci model-test vectors coeffs lint signoff clean
+.PHONY: all ci ci-model ci-function ci-flow ci-scripts floorplan-check-ci model-test vectors coeffs lint signoff \
+        own-checks floorplan-check-final clock-report-final clean
 
 all: ci
 
@@ -71,10 +72,44 @@ floorplan-check-ci: ci-place
 include flow/flow.mk
 include tests/tests.mk
 
-# Full sign-off from a clean checkout; the flow ends at placement so far, and
-# the layout checks fail until routing and GDS exist
-signoff: place
-	signoff run $(CONFIG) --out $(BUILD)/signoff/tonopah_src
+# ============================================================================
+# Sign-off
+# ============================================================================
+
+# The project's own checks on the final database. A failing check whose
+# target name keys a row of signoff/pending is reported as open.
+OWN_CHECKS := floorplan-check-final clock-report-final scan-shift latency-netlist xprop-netlist bad-inputs
+
+# Full sign-off from a clean checkout: the flow to GDS, signoff, then the
+# project's own checks
+signoff: gds
+	@mkdir -p $(BUILD)/signoff
+	signoff run $(CONFIG) --out $(BUILD)/signoff/tonopah_src; echo $$? > $(BUILD)/signoff/tonopah_src.rc
+	@$(MAKE) --no-print-directory own-checks; own=$$?; \
+	[ "$$(cat $(BUILD)/signoff/tonopah_src.rc)" = 0 ] && [ $$own -eq 0 ]
+
+own-checks:
+	@mkdir -p $(BUILD)/own
+	@failed=0; \
+	for check in $(OWN_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$check > $(BUILD)/own/$$check.log 2>&1; then \
+	    echo "PASS  $$check"; \
+	  elif grep -q "^$$check " signoff/pending 2>/dev/null; then \
+	    echo "OPEN  $$check (listed in signoff/pending)"; \
+	  else \
+	    echo "FAIL  $$check"; failed=1; \
+	  fi; \
+	  grep -h "^CLOCKS\|^clocks:\|^SCAN\|^LATENCY\|^XPROP\|^FAIL\|^PASS\|utilization" $(BUILD)/own/$$check.log | head -20; \
+	done; \
+	exit $$failed
+
+floorplan-check-final:
+	$(MAKE) --no-print-directory floorplan-check CHECK_DB=$(FINAL_DIR)/6_final.odb
+
+# Parasitics are those that signoff extracted for each corner
+clock-report-final:
+	$(MAKE) --no-print-directory clock-report CLOCK_DB=$(FINAL_DIR)/6_final.odb \
+	  CLOCK_SPEF=$(BUILD)/signoff/tonopah_src/parasitics/%.spef
 
 clean:
 	rm -rf $(BUILD)/signoff $(BUILD)/flow

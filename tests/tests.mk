@@ -1,15 +1,35 @@
 # ----------------------------------------------------------------------------
-# tests.mk  Latency, four-state reset and clock tree checks
+# tests.mk  Scan shift, latency, four-state reset and clock tree checks
 # ----------------------------------------------------------------------------
 
 TESTS_BUILD      := build/tests
-CLOCK_DB         ?= build/flow/cts.odb
+CLOCK_DB         ?= build/flow/cts_repaired.odb
 CLOCK_IDEAL_DB   ?= build/flow/placed.odb
+CLOCK_SPEF       ?=
 CLOCK_CORNERS    := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 LATENCY_FAULT    := tests/cases/latency_word_position/compactor.sv
 
-.PHONY: latency latency-netlist xprop xprop-netlist clock-report bad-inputs \
-        bad-latency bad-xprop bad-clock-report
+.PHONY: latency latency-netlist xprop xprop-netlist clock-report scan-shift test-netlist \
+        bad-inputs bad-latency bad-xprop bad-clock-report bad-scan
+
+# ============================================================================
+# Netlist under test
+# ============================================================================
+
+# NETLIST names a netlist. Otherwise one is written from CHECK_DB when that is
+# given on the command line, and from the final database by default.
+TEST_DB      := $(if $(filter command line environment,$(origin CHECK_DB)),$(CHECK_DB),$(FINAL_DIR)/6_final.odb)
+TEST_NETLIST := $(or $(NETLIST),$(TESTS_BUILD)/netlist/tonopah_src.v)
+
+test-netlist:
+ifeq ($(NETLIST),)
+	@mkdir -p $(TESTS_BUILD)/netlist
+	@[ -f $(TEST_DB) ] || { echo "missing database $(TEST_DB)"; exit 1; }
+	@rm -f $(TEST_NETLIST)
+	@CHECK_DB=$(TEST_DB) NETLIST_OUT=$(TEST_NETLIST) openroad -no_init -no_splash -threads 1 -exit \
+	  tests/scan/write_netlist.tcl > $(TESTS_BUILD)/netlist/write_netlist.log 2>&1 && [ -s $(TEST_NETLIST) ] \
+	  || { echo "no netlist written from $(TEST_DB), see $(TESTS_BUILD)/netlist/write_netlist.log"; exit 1; }
+endif
 
 # ============================================================================
 # Wideband latency
@@ -18,9 +38,9 @@ LATENCY_FAULT    := tests/cases/latency_word_position/compactor.sv
 latency:
 	tests/latency/run_latency.sh
 
-# NETLIST and the probe names in LATENCY_DEFINES come from the caller
-latency-netlist:
-	NETLIST=$(NETLIST) LATENCY_DEFINES='$(LATENCY_DEFINES)' LATENCY_BUILD=$(TESTS_BUILD)/latency_netlist \
+# Probe names are found on the netlist unless LATENCY_DEFINES gives them
+latency-netlist: test-netlist
+	NETLIST=$(TEST_NETLIST) LATENCY_DEFINES='$(LATENCY_DEFINES)' LATENCY_BUILD=$(TESTS_BUILD)/latency_netlist \
 	  tests/latency/run_latency.sh
 
 # ============================================================================
@@ -30,19 +50,25 @@ latency-netlist:
 xprop:
 	tests/xprop/run_xprop.sh
 
-xprop-netlist:
-	NETLIST=$(NETLIST) XPROP_BUILD=$(TESTS_BUILD)/xprop_netlist tests/xprop/run_xprop.sh
+xprop-netlist: test-netlist
+	NETLIST=$(TEST_NETLIST) XPROP_BUILD=$(TESTS_BUILD)/xprop_netlist tests/xprop/run_xprop.sh
+
+# ============================================================================
+# Scan shift
+# ============================================================================
+
+scan-shift:
+	NETLIST=$(NETLIST) CHECK_DB=$(if $(NETLIST),,$(TEST_DB)) SCAN_BUILD=$(TESTS_BUILD)/scan \
+	  tests/scan/run_scan.sh
 
 # ============================================================================
 # Clock trees
 # ============================================================================
 
+# CLOCK_SPEF names a SPEF of each corner, with '%' for the corner name
 clock-report:
-	@status=0; \
-	for corner in $(CLOCK_CORNERS); do \
-	  CLOCK_DB=$(CLOCK_DB) CLOCK_CORNER=$$corner tests/clocks/run_clock_report.sh || status=1; \
-	done; \
-	exit $$status
+	CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF='$(CLOCK_SPEF)' CLOCK_CORNERS='$(CLOCK_CORNERS)' \
+	  tests/clocks/run_clock_report.sh
 
 # ============================================================================
 # Bad inputs
@@ -58,18 +84,43 @@ bad-latency:
 	status=$$?; tail -n 1 $(TESTS_BUILD)/bad_latency.out; \
 	[ $$status -ne 0 ] && grep -q '^LATENCY FAIL: D=2 ' $(TESTS_BUILD)/bad_latency.out
 
+# The output domain's reset port is never asserted, so out_valid must be
+# unknown until its first reset in mid-traffic, and nothing else may fail
 bad-xprop:
 	@mkdir -p $(TESTS_BUILD)
-	@XPROP_PLUSARGS=+unknown_ready XPROP_BUILD=$(TESTS_BUILD)/xprop_fault NETLIST=$(NETLIST) \
+	@XPROP_PLUSARGS=+unreset_output XPROP_BUILD=$(TESTS_BUILD)/xprop_fault NETLIST=$(NETLIST) \
 	  tests/xprop/run_xprop.sh > $(TESTS_BUILD)/bad_xprop.out; \
 	status=$$?; grep -m 1 'out_valid unknown' $(TESTS_BUILD)/bad_xprop.out; tail -n 1 $(TESTS_BUILD)/bad_xprop.out; \
-	[ $$status -ne 0 ] && grep -q '^XPROP FAIL: [0-9]* errors' $(TESTS_BUILD)/bad_xprop.out
+	[ $$status -ne 0 ] && grep -q '^XPROP FAIL: [0-9]* errors' $(TESTS_BUILD)/bad_xprop.out \
+	  && grep -q '^xprop: error at .*: out_valid unknown' $(TESTS_BUILD)/bad_xprop.out \
+	  && ! grep '^xprop: error' $(TESTS_BUILD)/bad_xprop.out | grep -v 'out_valid unknown'
 
+# The placed database has ideal clocks. Every domain must fail for want of a
+# built tree, and no other failure than a measured figure may appear.
 bad-clock-report:
 	@mkdir -p $(TESTS_BUILD)
-	@CLOCK_DB=$(CLOCK_IDEAL_DB) CLOCK_BUILD=$(TESTS_BUILD)/clocks_ideal \
+	@CLOCK_DB=$(CLOCK_IDEAL_DB) CLOCK_CORNERS=ss_100C_1v60 CLOCK_BUILD=$(TESTS_BUILD)/clocks_ideal \
 	  tests/clocks/run_clock_report.sh > $(TESTS_BUILD)/bad_clock_report.out; \
 	status=$$?; tail -n 1 $(TESTS_BUILD)/bad_clock_report.out; \
-	[ $$status -ne 0 ] && grep -q '^CLOCKS FAIL: .*no built tree' $(TESTS_BUILD)/bad_clock_report.out
+	[ $$status -ne 0 ] || exit 1; \
+	for clock in clk_sample clk_out clk_ring; do \
+	  grep -q "^CLOCKS FAIL: .*$$clock has no built tree" $(TESTS_BUILD)/bad_clock_report.out || exit 1; \
+	done; \
+	! grep '^CLOCKS FAIL: ' $(TESTS_BUILD)/bad_clock_report.out | sed 's/^CLOCKS FAIL: //' | tr ';' '\n' | \
+	  grep -v -E 'no built tree|(insertion delay|skew) [0-9.]+ ns above'
 
-bad-inputs: bad-latency bad-xprop bad-clock-report
+# A chain that crosses into the output domain, then a flop of chain 5 whose
+# scan enable is tied low, which only the shift shows
+bad-scan: test-netlist
+	@mkdir -p $(TESTS_BUILD)
+	@SCAN_FAULT=domain NETLIST=$(TEST_NETLIST) SCAN_BUILD=$(TESTS_BUILD)/scan_fault_domain \
+	  tests/scan/run_scan.sh > $(TESTS_BUILD)/bad_scan_domain.out; \
+	status=$$?; grep '^SCAN FAIL' $(TESTS_BUILD)/bad_scan_domain.out; \
+	[ $$status -ne 0 ] && grep -q '^SCAN FAIL: chain 3 (clk_sample) crosses into clk_out' $(TESTS_BUILD)/bad_scan_domain.out
+	@SCAN_FAULT=enable NETLIST=$(TEST_NETLIST) SCAN_BUILD=$(TESTS_BUILD)/scan_fault_enable \
+	  tests/scan/run_scan.sh > $(TESTS_BUILD)/bad_scan_enable.out; \
+	status=$$?; grep '^SCAN FAIL' $(TESTS_BUILD)/bad_scan_enable.out; \
+	[ $$status -ne 0 ] && grep -q '^SCAN FAIL: chain 5 length [0-9]* observed none' $(TESTS_BUILD)/bad_scan_enable.out \
+	  && [ $$(grep -c '^SCAN PASS: chain' $(TESTS_BUILD)/bad_scan_enable.out) -eq 9 ]
+
+bad-inputs: bad-latency bad-xprop bad-clock-report bad-scan

@@ -56,13 +56,30 @@ done
 rm -rf "$WORK"
 mkdir -p "$WORK"
 
-# LATENCY_DEFINES re-points the probes for a netlist. The kit's cell models
-# come last because they set default_nettype none.
+# A netlist's probes are its register pins, found by name unless
+# LATENCY_DEFINES gives them. Escaped names need the file, because a
+# command-line define cannot carry their closing space.
+probes=()
+if [ -n "${NETLIST:-}" ] && [ -z "${LATENCY_DEFINES:-}" ]; then
+  python3 "$ROOT/tests/latency/netlist_probes.py" "$NETLIST" "$WORK/netlist_probes.svh" \
+    || fail "no probe names found in $NETLIST"
+  probes=("$WORK/netlist_probes.svh")
+  sed 's/^/latency: /' "$WORK/netlist_probes.svh"
+fi
+
+# A netlist model is compiled without C++ optimization, which cuts its build
+# from about 12 minutes to 3 and leaves a run of under a minute
+compile=()
+if [ -n "${NETLIST:-}" ]; then
+  compile=(-MAKEFLAGS OPT_FAST=-O0)
+fi
+
+# The kit's cell models come last because they set default_nettype none
 timeout 900 verilator --binary --timing --assert -j 2 \
-  -Wno-fatal -Wno-lint -Wno-style \
+  -Wno-fatal -Wno-lint -Wno-style "${compile[@]}" \
   --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY= ${LATENCY_DEFINES:-} \
   --top-module latency_tb -I"$ROOT/tests/latency" "${library[@]}" \
-  "${design[@]}" "$ROOT/tests/latency/latency_tb.sv" "$SRAM_MODEL" \
+  "${design[@]}" "${probes[@]}" "$ROOT/tests/latency/latency_tb.sv" "$SRAM_MODEL" \
   "$KIT/primitives.v" "$KIT/sky130_fd_sc_hd.v" \
   -Mdir "$WORK/obj" > "$WORK/build.log" 2>&1 \
   || { grep -m 5 '%Error' "$WORK/build.log"; fail "Verilator build failed, see $WORK/build.log"; }

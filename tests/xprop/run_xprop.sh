@@ -50,8 +50,10 @@ done
 rm -rf "$WORK"
 mkdir -p "$WORK"
 
-# Concurrent assertions are left to the Verilator runs
-timeout 600 iverilog -g2012 -gsupported-assertions -DFUNCTIONAL -DUNIT_DELAY= \
+# Concurrent assertions are left to the Verilator runs. Netlist flops switch
+# one nanosecond after their clock edge, because with zero delay a clock tree
+# of unequal depth lets a flop take its neighbour's new value.
+timeout 600 iverilog -g2012 -gsupported-assertions -DFUNCTIONAL -DUNIT_DELAY=#1 \
   -s xprop_tb -o "$WORK/xprop.vvp" "${library[@]}" \
   "${design[@]}" "$ROOT/tests/xprop/xprop_tb.sv" "$SRAM_MODEL" \
   "$KIT/primitives.v" "$KIT/sky130_fd_sc_hd.v" > "$WORK/build.log" 2>&1

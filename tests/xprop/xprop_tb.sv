@@ -95,12 +95,6 @@ module xprop_tb;
     $finish;
   end
 
-  // A bad-input case leaves out_ready unknown
-  initial begin
-    if ($test$plusargs("unknown_ready"))
-      out_ready = 1'bx;
-  end
-
   // ==========================================================================
   // Clocks
   // ==========================================================================
@@ -283,11 +277,12 @@ module xprop_tb;
   // ==========================================================================
 
   // Every flop starts unknown. The resets are asserted before the first
-  // clock edge, and every check is armed once they have acted.
+  // clock edge, and every check is armed once they have acted. The
+  // bad-input case +unreset_output leaves the output domain's reset high.
   initial begin : arm
     #(2.0);
     rst_sample_n = 1'b0;
-    rst_out_n    = 1'b0;
+    rst_out_n    = $test$plusargs("unreset_output") ? 1'b1 : 1'b0;
     rst_ring_n   = 1'b0;
     #(1.0);
     sample_armed = 1'b1;
@@ -307,10 +302,11 @@ module xprop_tb;
     sample_restart(2, 32'h4000_0000);
     repeat (1500) @(posedge clk_sample);
 
-    // each reset alone in mid-traffic
+    // each reset alone in mid-traffic, released between clock edges so
+    // that the release cycle does not depend on event order
     @(negedge clk_out);
     rst_out_n = 1'b0;
-    #(40.0);
+    #(36.0);
     rst_out_n = 1'b1;
     repeat (300) @(posedge clk_sample);
 
