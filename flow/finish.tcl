@@ -21,6 +21,18 @@ check_placement -verbose
 # Views
 # ============================================================================
 
+# A net that shares its name with a cell (inserted clock buffers) cannot be
+# declared in a Verilog netlist, so such nets take a suffix
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+    if {[$block findInst [$net getName]] ne "NULL"} {
+        $net rename "[$net getName]_net"
+        incr renamed
+    }
+}
+puts "finish: $renamed nets renamed"
+
 # The database and DEF are written ahead of any extraction, which would drop
 # the router's patches
 write_db [file join $final_dir 6_final.odb]

@@ -7,6 +7,7 @@ FLOW_HOME    ?= /opt/orfs/flow
 FLOW_BUILD   := build/flow
 PLATFORM_BUILD := build/platform
 FLOW_CORES   := 6
+ROUTE_CORES  := 12
 OPENROAD_RUN := openroad -no_init -no_splash -threads $(FLOW_CORES) -exit
 ORFS_RUN     := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                 DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(FLOW_BUILD)/orfs \
@@ -132,7 +133,8 @@ $(FLOW_BUILD)/grt.odb: $(FLOW_BUILD)/grt.inputs
 	set -o pipefail; $(OPENROAD_RUN) flow/global_route.tcl 2>&1 | tee $(FLOW_BUILD)/logs/global_route.log
 
 $(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/route.inputs
-	set -o pipefail; $(OPENROAD_RUN) flow/detail_route.tcl 2>&1 | tee $(FLOW_BUILD)/logs/detail_route.log
+	set -o pipefail; openroad -no_init -no_splash -threads $(ROUTE_CORES) -exit flow/detail_route.tcl 2>&1 \
+	    | tee $(FLOW_BUILD)/logs/detail_route.log
 
 route: $(FLOW_BUILD)/route.odb
 
