@@ -176,10 +176,15 @@ set_false_path -hold -from [get_clocks clk_sample] -to [get_clocks clk_ring]
 # Gray-coded write pointer and the DISCARD and OVERFLOW counts. Each step
 # changes one bit, so the bits are bounded by the sending period to keep
 # no more than one of them in flight at the receiving synchronizer.
+# Synthesis merges each top bit with the binary count's equal top bit.
 set_max_delay -ignore_clock_latency $sample_period \
-    -from [get_cells u_fifo/u_write_pointer/count_gray*] -to [get_clocks clk_out]
+    -from [get_cells {u_fifo/u_write_pointer/count_gray* u_fifo/u_write_pointer/count_binary?3?*}] \
+    -to [get_clocks clk_out]
+# DISCARD and OVERFLOW counts into the ring, bounded the same way
 set_max_delay -ignore_clock_latency $sample_period \
-    -from [get_cells {u_fifo/u_discard/count_gray* u_fifo/u_overflow/count_gray*}] -to [get_clocks clk_ring]
+    -from [get_cells {u_fifo/u_discard/count_gray* u_fifo/u_discard/count_binary?15?*
+                      u_fifo/u_overflow/count_gray* u_fifo/u_overflow/count_binary?15?*}] \
+    -to [get_clocks clk_ring]
 
 # Stop and restart commands of the output domain
 set_max_delay -ignore_clock_latency $output_period -from [get_clocks clk_ring] -to [get_clocks clk_out]

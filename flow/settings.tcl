@@ -95,10 +95,12 @@ set utilization_max 60.0
 set setup_margin 0.05
 set hold_margin  0.10
 
-# Global-route capacity adjustments, and the router's end iteration
+# Global-route capacity adjustments, and the router's end iteration. With
+# 0.45 and 0.35 on met1 and met2, 131 gcells overflowed at the centre of the
+# bank channel while the layers were 37% and 33% used.
 set route_adjustments {
-    met1  0.45
-    met2  0.35
+    met1  0.35
+    met2  0.25
     met3  0.10
     met4  0.10
 }
