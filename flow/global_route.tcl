@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# global_route.tcl  Global route, repair and antenna repair
+# global_route.tcl  Global route and repair on its parasitics
 # ----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] load.tcl]
@@ -27,7 +27,6 @@ foreach {layer adjustment} $route_adjustments {
 # A few gcells along the lower banks' read-data edge stay over capacity on
 # met2 after 100 rounds. The route goes on with its overflow reported, and the
 # detailed router is left to clear it.
-pin_access
 global_route -congestion_iterations 30 -allow_congestion -verbose \
     -congestion_report_file [file join $build_dir grt_congestion.rpt]
 
@@ -48,26 +47,9 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion
 
-# ============================================================================
-# Antennas
-# ============================================================================
-
-# Ratios are kept a margin under the rule, so that the detailed router's
-# longer wires stay within it
-repair_antennas -iterations 5 -ratio_margin 30
-check_placement -verbose
-
-# Diodes and jumpers load the nets that they protect, and the moved cells
-# lengthen others, so electrical and timing repair run once more
-estimate_parasitics -global_routing
-repair_design
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -allow_congestion
-check_placement -verbose
-check_antennas -report_file [file join $build_dir grt_antennas.rpt]
+# Antennas are repaired after detailed routing. Here the diodes of a trial on
+# the R5 placement cost 2 ns of setup, and every incremental route over the
+# congested gcells took minutes.
 
 # ============================================================================
 # Reports
