@@ -11,8 +11,9 @@ Tonopah-SRC Runs
 
 Every run that decided something is listed below, failed ones too. Slacks are
 at ss_100C_1v60 with 5% OCV and the specification's uncertainty, in ns, for
-``clk_sample``. Placement runs have ideal clocks and placement parasitics, so
-their hold and DRC columns are empty, and no global route has been run yet.
+``clk_sample``; hold is at ff_n40C_1v95. Placement runs have ideal clocks and
+placement parasitics, so their hold and DRC columns are empty. Clock tree
+rows use placement parasitics and global route rows global-route parasitics.
 Area is standard-cell area without the six SRAMs (1.144 mm2).
 
 =====  ==========  ==========  ==========  =======  =====  ========  =====  =========  ==========  ================================
@@ -24,4 +25,9 @@ R3     79da559     synthesis                                                72,8
 R4     79da559     placement   -2.496      -636                                        0.884       ``02_trial_placement.rst``
 R5     34c9e87     placement   +0.018      0                                           0.783       ``03_pipelined_placement.rst``
 R6     79da559     clock tree                                                                  ``04_trial_clock_tree.rst``
+R7     34c9e87     clock tree  +0.029      0           +0.104                                      ``05_clock_tree_stage.rst``
+R8     756ba66     placement   -0.000      0                                            0.792       ``06_first_full_pass.rst``
+R8     fee6ea1     clock tree  +0.064      0           +0.101                           0.801       ``06_first_full_pass.rst``
+R8     fee6ea1     global rt.                                   131                                ``06_first_full_pass.rst`` (try a, failed)
+R8     5d25591     global rt.  -0.077      -4.4        +0.104   0                       0.806       ``06_first_full_pass.rst`` (try d)
 =====  ==========  ==========  ==========  =======  =====  ========  =====  =========  ==========  ================================

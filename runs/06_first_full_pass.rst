@@ -1,0 +1,84 @@
+.. ----------------------------------------------------------------------------
+.. 06_first_full_pass.rst  Frozen design from placement to GDS and sign-off
+.. ----------------------------------------------------------------------------
+
+===============================
+R8: First Full Pass to GDS
+===============================
+
+1 Setup
+=======
+
+The RTL is frozen at commit 34c9e87 and the outline is fixed at 45%
+utilization of its synthesized cells and SRAMs (block specification, sections
+6.1 and 6.5): a core of 2,842.80 by 1,425.28 um. The synthesized netlist is
+that of R5. The flow stages ran from ``make`` in the order placement
+(756ba66), clock trees (fee6ea1, variant T1 of R7), global route, detailed
+route, fill and GDS. Slacks are at ss with the 5% derate and the
+specification's uncertainty unless stated, in ns.
+
+The placement, tree and global-route databases were built before later
+commits changed parts of ``flow/settings.tcl`` and the constraints that those
+stages do not read (the routing settings, and the bound on four Gray bits that
+synthesis merges into binary counters). Each later stage was started with the
+earlier databases held as they were.
+
+2 Placement and Clock Trees
+===========================
+
+Placement at the new outline met setup with ideal clocks: ``clk_sample``
+-0.000, ``clk_out`` +2.142 and ``clk_ring`` +23.557, with 48% utilization
+(cells, taps and SRAMs over the core) after 77 input and 79 output buffers,
+329 repair buffers and timing repair.
+
+The tree stage built T1 of R7. Its own report, with the derate:
+
+::
+
+   cts: clk_sample registers 3.252 to 3.753 ns
+   cts: clk_sample u_cascade/clk_sample_banks9187 3.385 to 3.459 ns
+   cts: clk_out    registers 1.521 to 1.672 ns
+   cts: clk_ring   registers 1.808 to 1.856 ns
+   cts: setup_slack_slow_ns 0.064
+   cts: hold_slack_fast_ns 0.101
+
+Repair after the tree, with the constraints read again, added 3 setup and
+13 hold buffers.
+
+3 Global Route
+==============
+
+The first three global routes failed or were stopped, and the fourth is used.
+
+=======  ===================================================  ============================
+Try      Settings                                             Result
+=======  ===================================================  ============================
+a        pin access, met1/met2 adjusted 0.45/0.35, 100 rounds  131 gcells over, GRT-0116
+b        pin access, 0.35/0.25, 100 rounds                     not converging, stopped
+c        pin access, 0.35/0.25, 30 rounds, overflow allowed    75 over; antenna loop stopped
+d        no pin-access pass, 0.35/0.25, no antenna repair      no overflow
+=======  ===================================================  ============================
+
+The overflow of tries a to c lay along the top edge of the lower bank row,
+at the SRAMs' read-data pins (y = 550 to 600 um), mostly on met2:
+
+::
+
+   met2            627655        166873           26.59%             0 /  3 / 66
+   Total          2084230        499340           23.96%             1 /  4 / 75
+
+In try c the antenna loop found 1,138 violations, inserted 508 jumpers and
+4,418 diodes, and after 25 minutes was still routing incrementally over the
+congested gcells, so it was stopped. On the R5 trial the diodes of that loop
+had cost 2 ns of setup at global route. Antenna repair therefore moved to
+after detailed routing. Try d, without the pin-access pass, converged:
+
+::
+
+   met1            549907        186739           33.96%             0 /  0 /  0
+   met2            627655        159502           25.41%             0 /  0 /  0
+   Total          2084230        491295           23.57%             0 /  0 /  0
+
+On global-route parasitics setup read -1.075 ns over 638 endpoints before
+repair, and -0.077 ns (TNS -4.4 ns) after it, at the Farrow controller's
+carry registers. Hold at ff was +0.104 ns.

@@ -8,35 +8,37 @@ samples on a 62.5 MHz output clock. A 20 MHz serial register ring configures
 it. The block is one flat level, `tonopah_src`, in sky130hd with six
 `sky130_sram_1kbyte_1rw1r_32x256_8` history banks.
 
-![Placed tonopah_src](runs/placed_r5.png)
+![Placed tonopah_src](runs/placed_r8.png)
 
-The block is not signed off. The RTL, the testbench and the flow through
-placement are complete at full size, and a trial clock tree has been built;
-the sample tree misses its bounds, and routing, GDS and the full sign-off
-have not run yet. The RTL is not frozen.
+The block is not signed off. The RTL is frozen at commit 34c9e87, and the
+outline is fixed at 45% utilization of the frozen design. The first full pass
+(R8, `runs/06_first_full_pass.rst`) has placed, clocked and globally routed
+the block with no overflow; detailed routing, fill, GDS and the full sign-off
+run of that pass are described in the run record with what they reached.
 
 ## Targets and results
 
 Each figure names the run and the commit that produced it. Run records are
-in `runs/`.
+in `runs/`. Figures that rest on the SRAMs' typical-only timing model are
+estimates.
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
 | Input throughput | 330 MS/s | 330.006 MS/s | bench `test=workload` on RTL, 95948bb | met on RTL |
 | Output throughput | 165 MS/s | 165.003 MS/s | bench `test=workload` on RTL, 95948bb | met on RTL |
-| Stop/restart test | 40 events in under 50,000 clocks | 64 events in 31,375 clocks | bench `test=stops` on RTL, 95948bb | passes on RTL; netlist not run |
-| Wideband latency | fixed, at most 18 clocks | 12 to 12 clocks, D = 2 and 4 | `make latency` on RTL, bcb7960 | met on RTL; netlist not run |
-| Control outputs after reset | never unknown | no unknown over 14,615 cycles | `make xprop` on RTL, bcb7960 | met on RTL |
+| Stop/restart test | 40 events in under 50,000 clocks | 64 events in 31,375 clocks | bench `test=stops`, 95948bb | passes on RTL, on the synthesized netlist and on the post-tree netlist (sign-off gatesim, 12/12 runs) |
+| Wideband latency | fixed, at most 18 clocks | 12 to 12 clocks, D = 2 and 4 | `make latency` on RTL; `make latency-netlist` on the R5 placed netlist | met on RTL and placed netlist |
+| Control outputs after reset | never unknown | no unknown over 14,615 cycles | `make xprop` on RTL and `make xprop-netlist` on the R5 placed netlist | met |
+| Scan shift | every chain | 10 chains, 859/860, 305 and 206 flops, shift clean | `make scan-shift` on the R5 placed netlist | met on the placed netlist |
 | Coverage | 90% lines and branches | 100% and 100% | sign-off coverage in CI, 34c9e87 | met |
 | Mutants | 85% of 30, 70% of 20 in control | passed both bars | sign-off mutants in CI, 34c9e87 | met |
-| Setup at ss with OCV, `clk_sample` | 0 ns slack (trial: within 5%) | +0.018 ns placed, ideal clock | R5, 34c9e87 | met at placement; not routed |
-| Cells | about 38,000 (limit 114,000) | 66,439 | R5, 34c9e87 | specification corrected |
-| Utilization at start | 45% | 51% on the planned core | R5, 34c9e87 | open until RTL freeze |
-| Hold at ss and ff; recovery and removal | 0 ns slack | not run | | open |
-| Insertion delay and skew | 3.5 / 3.0 / 3.0 ns, 0.6 ns | trial tree at ss: 3.561 / 2.250 / 1.659 ns, skew 0.837 / 0.511 / 0.086 ns | R6, 79da559 | open for `clk_sample` |
-| Static IR drop | 3% per rail | not run | | open |
-| Layers | signals met1 to met4 | set in the flow; not routed | | open |
-| DRC, LVS, antennas | clean | not run | | open |
+| Equivalence, crossings, structure | proved, listed, clean | equiv 6/6, rtl 22,929 points (60 on random cycles), crossings 13/13, structure 6/6 | sign-off on the R8 post-tree netlist | met before routing |
+| Cells | about 38,000 (limit 114,000) | 66,439 synthesized | R5, 34c9e87 | specification corrected |
+| Utilization at start | 45% | 45.0% | R8 floorplan, 756ba66 | met |
+| Setup at ss with OCV, `clk_sample` | 0 ns slack | -0.077 ns at global route | R8 | open |
+| Hold at ff | 0 ns slack | +0.104 ns at global route | R8 | met before detailed routing |
+| Insertion delay and skew | 3.5 / 3.0 / 3.0 ns, 0.6 ns | R8 tree, flow estimate with derate: 3.753 / 1.672 / 1.856 ns | R8 | open for `clk_sample` |
+| Global route overflow | none | 0 | R8 | met |
 
 The block is flat, so no flat timing across a hierarchy is needed.
 
@@ -63,7 +65,10 @@ project's sign-off tool, which judges every result.
 | `bash .ci/run` | the CI test command: sign-off function checks, the model tests, and the flow through global placement with the early sign-off and the floorplan check, in parallel |
 | `make model-test` | pytest of the reference model |
 | `make vectors` | regenerates `tests/cases/` from the model |
-| `make signoff` | rebuilds the flow from a clean checkout and runs the full sign-off; the flow ends at placement so far, so the routing, timing and deck checks cannot pass yet |
+| `make signoff` | rebuilds the flow from a clean checkout to GDS, runs the full sign-off and then the project's own checks on the final database (floorplan and utilization, clock insertion and skew with the sign-off parasitics, scan shift, netlist latency and four-state runs, and every bad-input case) |
 | `make latency`, `make xprop` | the project's latency and four-state reset checks on RTL |
+| `make scan-shift`, `make latency-netlist`, `make xprop-netlist` | the same checks and the scan shift on a netlist written from `CHECK_DB` (default: the final database) |
+| `make clock-report` | insertion delay and skew at every corner, SRAM clock pins included |
+| `make -f flow/flow.mk place`, `cts`, `route`, `final`, `gds` | the flow stages, each rerun when its inputs' content changes |
 
 `build/` is a scratch folder and is never committed.
