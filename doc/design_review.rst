@@ -49,7 +49,7 @@ and what it showed. The bench figures come from commit 95948bb.
      - high
      - Samples are written straight into their FIFO lane; 13 clocks planned.
      - latency script at D = 2 and 4, r = 0.5, 0.75, 1.0, RTL and netlist
-     - 12 clocks on RTL
+     - 12 clocks on RTL and on the R5 placed netlist
    * - DR-4
      - The step could not hold r = 0.5 in 32 bits and could load half-written.
      - high
@@ -71,14 +71,14 @@ and what it showed. The bench figures come from commit 95948bb.
      - Phase pipeline ahead of the data; three lane stages with one
        multiplier array each.
      - placed timing at ss within 5% of the period
-     - +0.018 ns placed (R5)
+     - +0.018 ns placed (R5); -0.077 ns at global route (R8)
    * - DR-7
      - The sample tree might not reach the east end within 3.5 ns.
      - medium
      - East units packed against the bank array; scripted trunk from a central
        root gate.
      - trial clock tree at placement, insertion delay and skew script
-     - sample tree 3.561 ns, skew 0.837 ns at ss, over (R6)
+     - sample tree 3.252 to 3.753 ns at ss with the derate (R8), over
    * - DR-8
      - The floorplan did not fit as drawn and the read address pins faced away
        from the read data.
@@ -86,7 +86,7 @@ and what it showed. The bench figures come from commit 95948bb.
      - 595, 1,559 and 595 um regions, 260 um central channel, read address
        registers beside ``addr1``.
      - floorplan check in CI; global route overflow
-     - check passes; no global route
+     - check passes; no overflow after moving antenna repair (R8)
    * - DR-9
      - CI could not finish in 20 minutes with a flat block of this size.
      - medium

@@ -82,3 +82,57 @@ after detailed routing. Try d, without the pin-access pass, converged:
 On global-route parasitics setup read -1.075 ns over 638 endpoints before
 repair, and -0.077 ns (TNS -4.4 ns) after it, at the Farrow controller's
 carry registers. Hold at ff was +0.104 ns.
+
+4 Detailed Route
+================
+
+Detailed routing started at 02:57 on twelve threads from the global route of
+try d, with antenna repair to follow in up to three rounds. Its violation
+count by iteration:
+
+=========  ======  ======  ======  =====  =====  =====  =====  =====  =====
+Iteration  0       1       2       3      4      5      6      7      8
+Count      47,646  24,194  21,813  6,538  3,721  2,402  1,624  1,371  1,088
+Iteration  9       10      11      12     13     14
+Count      988     601     347     216    178    126
+=========  ======  ======  ======  =====  =====  =====  =====  =====  =====
+
+Nearly all of them are met1 spacing and shorts at pin access in the dense
+cells of the bank channel:
+
+::
+
+   Viol/Layer        mcon   met1   met2   met3
+   Metal Spacing        0    620     69      4
+   Short                0    607     62      0
+
+Each iteration took 4 to 15 minutes, with about five of the twelve threads
+busy once the count fell below 3,000. The route was still converging when
+this record was written, so the fill, the GDS, the netlist runs of the own
+checks, the clock report on extracted parasitics and the full sign-off run of
+this pass have not run.
+
+5 Checks Before Routing
+=======================
+
+The sign-off checks that need only the netlist were run on the post-tree
+database of this pass, with a copy of the configuration, while the router
+worked. The tree's inserted buffers share their names with their nets, which
+a Verilog netlist cannot hold, so these ran on a copy with the nets renamed;
+``flow/finish.tcl`` renames them in the final database.
+
+=========  ======================================================  ======
+Check      Result                                                  Time
+=========  ======================================================  ======
+equiv      6 of 6 items, with scan held off                        54 s
+rtl        passed; 60 of 22,929 points rest on 20,000 random       
+           cycles (Farrow lane registers)
+structure  6 of 6 items                                            34 s
+crossings  13 of 13 items                                          72 s
+gatesim    12 of 12 runs (synthesized and post-tree netlists)      947 s
+=========  ======================================================  ======
+
+On the global-route database the placement and macro checks passed (4 of 4
+and 7 of 7) and the grid check failed on 2,704 supply pins of cells that the
+repairs added after the last ``global_connect``; ``flow/finish.tcl`` connects
+them. The timing checks need a routed database and did not run.

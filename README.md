@@ -13,8 +13,18 @@ it. The block is one flat level, `tonopah_src`, in sky130hd with six
 The block is not signed off. The RTL is frozen at commit 34c9e87, and the
 outline is fixed at 45% utilization of the frozen design. The first full pass
 (R8, `runs/06_first_full_pass.rst`) has placed, clocked and globally routed
-the block with no overflow; detailed routing, fill, GDS and the full sign-off
-run of that pass are described in the run record with what they reached.
+the block with no overflow. Its detailed route was still converging (126
+violations at the 14th iteration) when the figures below were taken, so no
+GDS exists yet, and the full sign-off run, the netlist runs of the own checks
+on the final database and the clock report on extracted parasitics have not
+run. The figures come from the commits named in each row; the flow and
+checks are those of this commit.
+
+Open items, each with its figure in the run records: setup at global route
+(-0.077 ns at ss), sample clock insertion delay (3.753 ns at ss by the flow's
+estimate with the derate, against 3.5 ns), detailed route, antenna repair,
+fill, GDS, DRC, LVS, IR drop, power and the timing sign-off on extracted
+parasitics.
 
 ## Targets and results
 
