@@ -86,7 +86,8 @@ and what it showed. The bench figures come from commit 95948bb.
      - 595, 1,559 and 595 um regions, 260 um central channel, read address
        registers beside ``addr1``.
      - floorplan check in CI; global route overflow
-     - check passes; no overflow after moving antenna repair (R8)
+     - check passes; no overflow after moving antenna repair, detailed
+       route clean (R8)
    * - DR-9
      - CI could not finish in 20 minutes with a flat block of this size.
      - medium

@@ -63,7 +63,10 @@ $(FLOW_BUILD)/cts.inputs: $(FLOW_BUILD)/placed.odb flow/cts.tcl $(STAGE_TCL) $(F
 $(FLOW_BUILD)/grt.inputs: $(FLOW_BUILD)/cts_repaired.odb flow/global_route.tcl $(STAGE_TCL) $(FLOW_SDC) FORCE
 	$(content_stamp)
 
-$(FLOW_BUILD)/route.inputs: $(FLOW_BUILD)/grt.odb flow/detail_route.tcl $(STAGE_TCL) FORCE
+$(FLOW_BUILD)/routed.inputs: $(FLOW_BUILD)/grt.odb flow/detail_route.tcl $(STAGE_TCL) FORCE
+	$(content_stamp)
+
+$(FLOW_BUILD)/route.inputs: $(FLOW_BUILD)/routed.odb flow/antenna.tcl $(STAGE_TCL) FORCE
 	$(content_stamp)
 
 $(FLOW_BUILD)/final.inputs: $(FLOW_BUILD)/route.odb flow/finish.tcl $(STAGE_TCL) $(FLOW_SDC) FORCE
@@ -132,9 +135,15 @@ cts: $(FLOW_BUILD)/cts_repaired.odb
 $(FLOW_BUILD)/grt.odb: $(FLOW_BUILD)/grt.inputs
 	set -o pipefail; $(OPENROAD_RUN) flow/global_route.tcl 2>&1 | tee $(FLOW_BUILD)/logs/global_route.log
 
-$(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/route.inputs
+# The routed database is kept ahead of antenna repair, so that a failed
+# repair does not cost the detailed route
+$(FLOW_BUILD)/routed.odb: $(FLOW_BUILD)/routed.inputs
 	set -o pipefail; openroad -no_init -no_splash -threads $(ROUTE_CORES) -exit flow/detail_route.tcl 2>&1 \
 	    | tee $(FLOW_BUILD)/logs/detail_route.log
+
+$(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/route.inputs
+	set -o pipefail; openroad -no_init -no_splash -threads $(ROUTE_CORES) -exit flow/antenna.tcl 2>&1 \
+	    | tee $(FLOW_BUILD)/logs/antenna.log
 
 route: $(FLOW_BUILD)/route.odb
 

@@ -86,19 +86,21 @@ carry registers. Hold at ff was +0.104 ns.
 4 Detailed Route
 ================
 
-Detailed routing started at 02:57 on twelve threads from the global route of
-try d, with antenna repair to follow in up to three rounds. Its violation
-count by iteration:
+Detailed routing ran on twelve threads from the global route of try d, with
+antenna repair to follow in the same stage. It converged to no violation in
+21 iterations and 2 h 25 min:
 
 =========  ======  ======  ======  =====  =====  =====  =====  =====  =====
 Iteration  0       1       2       3      4      5      6      7      8
 Count      47,646  24,194  21,813  6,538  3,721  2,402  1,624  1,371  1,088
-Iteration  9       10      11      12     13     14
-Count      988     601     347     216    178    126
+Iteration  9       10      11      12     13     14     15     16     17
+Count      988     601     347     216    178    126    102    76     76
+Iteration  18      19      20      21
+Count      27      13      13      0
 =========  ======  ======  ======  =====  =====  =====  =====  =====  =====
 
-Nearly all of them are met1 spacing and shorts at pin access in the dense
-cells of the bank channel:
+Nearly all of the violations were met1 spacing and shorts at pin access in
+the dense cells of the bank channel:
 
 ::
 
@@ -106,11 +108,25 @@ cells of the bank channel:
    Metal Spacing        0    620     69      4
    Short                0    607     62      0
 
-Each iteration took 4 to 15 minutes, with about five of the twelve threads
-busy once the count fell below 3,000. The route was still converging when
-this record was written, so the fill, the GDS, the netlist runs of the own
-checks, the clock report on extracted parasitics and the full sign-off run of
-this pass have not run.
+Once the last iteration was clean, the 3,470 mm of wire and 559,283 vias
+failed the antenna check on 797 nets (911 pins). The repair inserted 3,611
+diodes, and its incremental global route, after taking the non-default rules
+off five tree nets for congestion, stopped:
+
+::
+
+   [INFO GRT-0015] Inserted 3611 diodes.
+   [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: smp_gated_clk
+   [ERROR GRT-0183] Net u_cascade/lane_pair\[0\].u_lane/net8393: heap underflow during 3D maze routing.
+
+The stage saved nothing ahead of the repair, so the routed database was lost
+with it, and the fill, the GDS, the netlist runs of the own checks, the clock
+report on extracted parasitics and the full sign-off run of this pass have
+not run. The stage is now split: ``flow/detail_route.tcl`` saves
+``routed.odb`` when the route is clean, and ``flow/antenna.tcl`` takes the
+tree's non-default rules off before it repairs antennas in up to three
+rounds, which is the remedy known for GRT-0183. The split stage has not run
+yet.
 
 5 Checks Before Routing
 =======================

@@ -30,4 +30,5 @@ R8     756ba66     placement   -0.000      0                                    
 R8     fee6ea1     clock tree  +0.064      0           +0.101                           0.801       ``06_first_full_pass.rst``
 R8     fee6ea1     global rt.                                   131                                ``06_first_full_pass.rst`` (try a, failed)
 R8     5d25591     global rt.  -0.077      -4.4        +0.104   0                       0.806       ``06_first_full_pass.rst`` (try d)
+R8     5d25591     detail rt.                                   0         0                    ``06_first_full_pass.rst`` (antenna repair failed)
 =====  ==========  ==========  ==========  =======  =====  ========  =====  =========  ==========  ================================

@@ -13,18 +13,20 @@ it. The block is one flat level, `tonopah_src`, in sky130hd with six
 The block is not signed off. The RTL is frozen at commit 34c9e87, and the
 outline is fixed at 45% utilization of the frozen design. The first full pass
 (R8, `runs/06_first_full_pass.rst`) has placed, clocked and globally routed
-the block with no overflow. Its detailed route was still converging (126
-violations at the 14th iteration) when the figures below were taken, so no
-GDS exists yet, and the full sign-off run, the netlist runs of the own checks
-on the final database and the clock report on extracted parasitics have not
-run. The figures come from the commits named in each row; the flow and
+the block with no overflow, and its detailed route converged to no
+violation in 21 iterations. The antenna repair that followed in the same
+stage stopped with a global-route error (GRT-0183) before the routed
+database was saved, so no GDS exists yet, and the full sign-off run, the
+netlist runs of the own checks on the final database and the clock report on
+extracted parasitics have not run. The stage is now split so that the routed
+database is kept ahead of antenna repair. The figures come from the commits named in each row; the flow and
 checks are those of this commit.
 
 Open items, each with its figure in the run records: setup at global route
 (-0.077 ns at ss), sample clock insertion delay (3.753 ns at ss by the flow's
-estimate with the derate, against 3.5 ns), detailed route, antenna repair,
-fill, GDS, DRC, LVS, IR drop, power and the timing sign-off on extracted
-parasitics.
+estimate with the derate, against 3.5 ns), antenna repair (797 nets after
+detailed routing), fill, GDS, DRC, LVS, IR drop, power and the timing
+sign-off on extracted parasitics.
 
 ## Targets and results
 
@@ -49,6 +51,7 @@ estimates.
 | Hold at ff | 0 ns slack | +0.104 ns at global route | R8 | met before detailed routing |
 | Insertion delay and skew | 3.5 / 3.0 / 3.0 ns, 0.6 ns | R8 tree, flow estimate with derate: 3.753 / 1.672 / 1.856 ns | R8 | open for `clk_sample` |
 | Global route overflow | none | 0 | R8 | met |
+| Detailed route violations | none | 0 after 21 iterations; 797 antenna nets before repair | R8 | route met; antennas open |
 
 The block is flat, so no flat timing across a hierarchy is needed.
 
