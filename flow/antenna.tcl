@@ -1,22 +1,13 @@
 # ----------------------------------------------------------------------------
-# antenna.tcl  Antenna repair on the routed database
+# antenna.tcl  Antenna repair after the ECO
 # ----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] load.tcl]
 
 set ::clock_tree_built 1
-open_stage [file join $build_dir routed.odb]
+open_stage [file join $build_dir eco.odb]
 set_propagated_clock [all_clocks]
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-
-# The trunk's non-default rules come off first. With them, the repair's
-# incremental global route stopped with GRT-0183 (heap underflow) after it
-# had disabled them on five tree nets for congestion.
-foreach net [[ord::get_db_block] getNets] {
-    if {[$net getNonDefaultRule] ne "NULL"} {
-        $net setNonDefaultRule NULL
-    }
-}
 
 # Each round reroutes only the nets that gained a diode
 set route_report [file join $build_dir antenna_drc.rpt]

@@ -45,7 +45,12 @@ write_sdc [file join $final_dir 6_final.sdc]
 # ============================================================================
 
 set_propagated_clock [all_clocks]
+# Extraction annotates nothing until its SPEF is read back
+set spef [file join $final_dir 6_final.spef]
 extract_parasitics -ext_model_file $kit_platform/rcx_patterns.rules
+write_spef $spef
+read_spef -corner slow $spef
+read_spef -corner fast $spef
 report_stage_timing final
 report_design_area
 

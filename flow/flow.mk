@@ -24,7 +24,7 @@ KIT_PLATFORM := $(FLOW_HOME)/platforms/sky130hd
 SRAM_GDS     := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_1kbyte_1rw1r_32x256_8.gds
 PYTHON_EXE   ?= python3
 
-.PHONY: synth floorplan place cts route final gds power-sources ci-place floorplan-check platform-views FORCE
+.PHONY: synth floorplan place cts route eco final gds handoff power-sources ci-place floorplan-check platform-views FORCE
 
 # ============================================================================
 # Content stamps
@@ -66,7 +66,10 @@ $(FLOW_BUILD)/grt.inputs: $(FLOW_BUILD)/cts_repaired.odb flow/global_route.tcl $
 $(FLOW_BUILD)/routed.inputs: $(FLOW_BUILD)/grt.odb flow/detail_route.tcl $(STAGE_TCL) FORCE
 	$(content_stamp)
 
-$(FLOW_BUILD)/route.inputs: $(FLOW_BUILD)/routed.odb flow/antenna.tcl $(STAGE_TCL) FORCE
+$(FLOW_BUILD)/eco.inputs: $(FLOW_BUILD)/routed.odb flow/eco.tcl $(STAGE_TCL) $(FLOW_SDC) FORCE
+	$(content_stamp)
+
+$(FLOW_BUILD)/route.inputs: $(FLOW_BUILD)/eco.odb flow/antenna.tcl $(STAGE_TCL) FORCE
 	$(content_stamp)
 
 $(FLOW_BUILD)/final.inputs: $(FLOW_BUILD)/route.odb flow/finish.tcl $(STAGE_TCL) $(FLOW_SDC) FORCE
@@ -135,11 +138,18 @@ cts: $(FLOW_BUILD)/cts_repaired.odb
 $(FLOW_BUILD)/grt.odb: $(FLOW_BUILD)/grt.inputs
 	set -o pipefail; $(OPENROAD_RUN) flow/global_route.tcl 2>&1 | tee $(FLOW_BUILD)/logs/global_route.log
 
-# The routed database is kept ahead of antenna repair, so that a failed
-# repair does not cost the detailed route
+# The routed database is kept ahead of the ECO and antenna repair, so that a
+# failed repair does not cost the detailed route
 $(FLOW_BUILD)/routed.odb: $(FLOW_BUILD)/routed.inputs
 	set -o pipefail; openroad -no_init -no_splash -threads $(ROUTE_CORES) -exit flow/detail_route.tcl 2>&1 \
 	    | tee $(FLOW_BUILD)/logs/detail_route.log
+
+# Repair on extracted parasitics; only the changed nets are routed again
+$(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/eco.inputs
+	set -o pipefail; openroad -no_init -no_splash -threads $(ROUTE_CORES) -exit flow/eco.tcl 2>&1 \
+	    | tee $(FLOW_BUILD)/logs/eco.log
+
+eco: $(FLOW_BUILD)/eco.odb
 
 $(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/route.inputs
 	set -o pipefail; openroad -no_init -no_splash -threads $(ROUTE_CORES) -exit flow/antenna.tcl 2>&1 \
@@ -171,6 +181,23 @@ $(FINAL_DIR)/6_final.gds: $(FLOW_BUILD)/gds.inputs
 	! grep -E "^\[ERROR\]|WARN.*via" $(FLOW_BUILD)/logs/gds.log
 
 gds: $(FINAL_DIR)/6_final.gds
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+
+# GDS, abstract LEF, a Liberty model for each corner, SPEF, netlist and the
+# constraints of both modes. Each corner's model is written in its own session.
+HANDOFF_DIR := build/handoff
+
+handoff: $(FINAL_DIR)/6_final.gds
+	@mkdir -p $(HANDOFF_DIR)
+	set -o pipefail; HANDOFF_CORNER=slow $(OPENROAD_RUN) flow/handoff.tcl 2>&1 | tee $(FLOW_BUILD)/logs/handoff_slow.log
+	set -o pipefail; HANDOFF_CORNER=fast $(OPENROAD_RUN) flow/handoff.tcl 2>&1 | tee $(FLOW_BUILD)/logs/handoff_fast.log
+	cp $(FINAL_DIR)/6_final.gds $(HANDOFF_DIR)/tonopah_src.gds
+	cp $(FINAL_DIR)/6_final.v $(HANDOFF_DIR)/tonopah_src.v
+	cp constraints/tonopah_src_func.sdc constraints/tonopah_src_shift.sdc $(HANDOFF_DIR)
+	cp doc/integration.rst $(HANDOFF_DIR)
 
 # ============================================================================
 # CI path

@@ -1,0 +1,130 @@
+# ----------------------------------------------------------------------------
+# eco.tcl  Setup and hold repair on the routed database
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] load.tcl]
+
+set ::clock_tree_built 1
+open_stage [file join $build_dir routed.odb]
+set_propagated_clock [all_clocks]
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set block [ord::get_db_block]
+
+# The trunk's non-default rules come off first. With them, an antenna
+# repair's incremental global route stopped with GRT-0183 (heap underflow)
+# after it had disabled them on five tree nets for congestion. The routed
+# trunk wires keep their width and spacing.
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+    }
+}
+
+# Extraction annotates nothing until its SPEF is read back
+proc read_extracted_parasitics {spef} {
+    extract_parasitics -ext_model_file $::kit_platform/rcx_patterns.rules
+    write_spef $spef
+    read_spef -corner slow $spef
+    read_spef -corner fast $spef
+}
+
+read_extracted_parasitics [file join $build_dir eco_before.spef]
+report_stage_timing eco_before
+
+# Cells and connections ahead of the repair
+set placed_before [dict create]
+foreach inst [$block getInsts] {
+    dict set placed_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    return [lsort $pins]
+}
+
+set pins_before [dict create]
+foreach net [$block getNets] {
+    dict set pins_before [$net getName] [net_pins $net]
+}
+
+# ============================================================================
+# Repair
+# ============================================================================
+
+# Margins are smaller than before routing, since these parasitics are
+# extracted. Nets that the repair adds carry no wire load until they are
+# routed and extracted again, so the margins are not zero.
+set eco_setup_margin 0.02
+set eco_hold_margin  0.03
+
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+global_route -start_incremental
+repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal
+repair_timing -hold -hold_margin $eco_hold_margin
+
+# Only new and resized cells move in legalisation
+set resized {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $placed_before $name]} continue
+    if {[lindex [dict get $placed_before $name] 0] ne [[$inst getMaster] getName]} {
+        lappend resized $name
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+    }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+        $inst setPlacementStatus PLACED
+    }
+}
+puts "eco: [llength $resized] cells resized"
+
+# ============================================================================
+# Route the changed nets
+# ============================================================================
+
+# A net is routed again when its pins changed, or a cell on it was added,
+# resized or moved
+set rerouted 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    set changed [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]}]
+    if {!$changed} {
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set inst_name [$inst getName]
+            if {![dict exists $placed_before $inst_name]
+                || [dict get $placed_before $inst_name] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+                set changed 1
+                break
+            }
+        }
+    }
+    if {$changed && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr rerouted
+    }
+}
+puts "eco: $rerouted nets routed again"
+
+global_route -end_incremental -allow_congestion
+detailed_route -output_drc [file join $build_dir eco_drc.rpt] -droute_end_iter $route_end_iteration -verbose 1
+if {![design_is_routed]} {
+    error "eco: nets are left unrouted"
+}
+
+# ============================================================================
+# Reports
+# ============================================================================
+
+read_extracted_parasitics [file join $build_dir eco.spef]
+report_stage_timing eco
+check_antennas -report_file [file join $build_dir eco_antennas.rpt]
+report_design_area
+save_stage eco
