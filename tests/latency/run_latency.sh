@@ -78,7 +78,7 @@ fi
 timeout 900 verilator --binary --timing --assert -j 2 \
   -Wno-fatal -Wno-lint -Wno-style "${compile[@]}" \
   --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY= ${LATENCY_DEFINES:-} \
-  --top-module latency_tb -I"$ROOT/tests/latency" "${library[@]}" \
+  --top-module latency_tb -I"$ROOT/tests/latency" -I"$ROOT/tests/common" "${library[@]}" \
   "${design[@]}" "${probes[@]}" "$ROOT/tests/latency/latency_tb.sv" "$SRAM_MODEL" \
   "$KIT/primitives.v" "$KIT/sky130_fd_sc_hd.v" \
   -Mdir "$WORK/obj" > "$WORK/build.log" 2>&1 \

@@ -54,7 +54,7 @@ mkdir -p "$WORK"
 # one nanosecond after their clock edge, because with zero delay a clock tree
 # of unequal depth lets a flop take its neighbour's new value.
 timeout 600 iverilog -g2012 -gsupported-assertions -DFUNCTIONAL -DUNIT_DELAY=#1 \
-  -s xprop_tb -o "$WORK/xprop.vvp" "${library[@]}" \
+  -s xprop_tb -I"$ROOT/tests/common" -o "$WORK/xprop.vvp" "${library[@]}" \
   "${design[@]}" "$ROOT/tests/xprop/xprop_tb.sv" "$SRAM_MODEL" \
   "$KIT/primitives.v" "$KIT/sky130_fd_sc_hd.v" > "$WORK/build.log" 2>&1
 status=$?
