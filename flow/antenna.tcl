@@ -1,20 +1,22 @@
 # ----------------------------------------------------------------------------
-# antenna.tcl  Antenna repair after the ECO
+# antenna.tcl  Antenna repair on the routed database
 # ----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] reroute.tcl]
 
 set ::clock_tree_built 1
-open_stage [file join $build_dir eco.odb]
+open_stage [file join $build_dir routed.odb]
 set_propagated_clock [all_clocks]
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+clear_tree_rules
 
 # Each round reroutes only the nets that gained a diode
 set route_report [file join $build_dir antenna_drc.rpt]
 set round 0
 while {[check_antennas] && $round < 3} {
     repair_antennas
-    detailed_route -output_drc $route_report -droute_end_iter $route_end_iteration -verbose 1
+    reroute $route_report
     incr round
 }
 check_antennas -report_file [file join $build_dir route_antennas.rpt]

@@ -1,34 +1,42 @@
 # ----------------------------------------------------------------------------
-# eco.tcl  Setup and hold repair on the routed database
+# eco.tcl  Setup and hold repair after antenna repair
 # ----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] reroute.tcl]
 
 set ::clock_tree_built 1
-open_stage [file join $build_dir routed.odb]
+open_stage [file join $build_dir route.odb]
 set_propagated_clock [all_clocks]
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set block [ord::get_db_block]
 
-# The trunk's non-default rules come off first. With them, an antenna
-# repair's incremental global route stopped with GRT-0183 (heap underflow)
-# after it had disabled them on five tree nets for congestion. The routed
-# trunk wires keep their width and spacing.
+clear_tree_rules
+
+# A net that shares its name with a cell (the inserted clock buffers) takes a
+# suffix. Otherwise its SPEF nodes read as that cell's pins and the clock
+# nets lose their parasitics, and no simulator accepts the netlist.
+set renamed 0
 foreach net [$block getNets] {
-    if {[$net getNonDefaultRule] ne "NULL"} {
-        $net setNonDefaultRule NULL
+    if {[$block findInst [$net getName]] ne "NULL"} {
+        $net rename "[$net getName]_net"
+        incr renamed
     }
 }
+puts "eco: $renamed nets renamed"
 
-# Extraction annotates nothing until its SPEF is read back
-proc read_extracted_parasitics {spef} {
-    extract_parasitics -ext_model_file $::kit_platform/rcx_patterns.rules
+# Extraction rewrites the routed wires and drops the router's patches, after
+# which the detailed router stops on non-orthogonal segments (DRT-1010). The
+# routed database is therefore extracted in a session of its own.
+set spef [file join $build_dir eco_before.spef]
+if {$::env(ECO_PHASE) eq "extract"} {
+    extract_parasitics -ext_model_file $kit_platform/rcx_patterns.rules
     write_spef $spef
-    read_spef -corner slow $spef
-    read_spef -corner fast $spef
+    exit
 }
 
-read_extracted_parasitics [file join $build_dir eco_before.spef]
+read_spef -corner slow $spef
+read_spef -corner fast $spef
 report_stage_timing eco_before
 
 # Cells and connections ahead of the repair
@@ -106,15 +114,16 @@ foreach net [$block getNets] {
             }
         }
     }
-    if {$changed && [$net getWire] ne "NULL"} {
+    if {!$changed} continue
+    incr rerouted
+    if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
-        incr rerouted
     }
 }
 puts "eco: $rerouted nets routed again"
 
 global_route -end_incremental -allow_congestion
-detailed_route -output_drc [file join $build_dir eco_drc.rpt] -droute_end_iter $route_end_iteration -verbose 1
+reroute [file join $build_dir eco_drc.rpt]
 if {![design_is_routed]} {
     error "eco: nets are left unrouted"
 }
@@ -123,8 +132,12 @@ if {![design_is_routed]} {
 # Reports
 # ============================================================================
 
-read_extracted_parasitics [file join $build_dir eco.spef]
-report_stage_timing eco
-check_antennas -report_file [file join $build_dir eco_antennas.rpt]
-report_design_area
 save_stage eco
+
+set spef [file join $build_dir eco.spef]
+extract_parasitics -ext_model_file $kit_platform/rcx_patterns.rules
+write_spef $spef
+read_spef -corner slow $spef
+read_spef -corner fast $spef
+report_stage_timing eco
+report_design_area

@@ -5,7 +5,7 @@
 source [file join [file dirname [info script]] load.tcl]
 
 set ::clock_tree_built 1
-open_stage [file join $build_dir route.odb]
+open_stage [file join $build_dir $::env(FINAL_SOURCE).odb]
 set final_dir [file join $build_dir final]
 file mkdir $final_dir
 
@@ -22,7 +22,8 @@ check_placement -verbose
 # ============================================================================
 
 # A net that shares its name with a cell (inserted clock buffers) cannot be
-# declared in a Verilog netlist, so such nets take a suffix
+# declared in a Verilog netlist, and its SPEF nodes would read as that cell's
+# pins, so such nets take a suffix
 set block [ord::get_db_block]
 set renamed 0
 foreach net [$block getNets] {

@@ -20,6 +20,7 @@ FLOW_SDC     := constraints/tonopah_src_func.sdc
 STAGE_TCL    := flow/settings.tcl flow/load.tcl
 CHECK_DB     ?= $(FLOW_BUILD)/placed.odb
 FINAL_DIR    := $(FLOW_BUILD)/final
+FINAL_SOURCE ?= routed
 KIT_PLATFORM := $(FLOW_HOME)/platforms/sky130hd
 SRAM_GDS     := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_1kbyte_1rw1r_32x256_8.gds
 PYTHON_EXE   ?= python3
@@ -66,13 +67,13 @@ $(FLOW_BUILD)/grt.inputs: $(FLOW_BUILD)/cts_repaired.odb flow/global_route.tcl $
 $(FLOW_BUILD)/routed.inputs: $(FLOW_BUILD)/grt.odb flow/detail_route.tcl $(STAGE_TCL) FORCE
 	$(content_stamp)
 
-$(FLOW_BUILD)/eco.inputs: $(FLOW_BUILD)/routed.odb flow/eco.tcl $(STAGE_TCL) $(FLOW_SDC) FORCE
+$(FLOW_BUILD)/eco.inputs: $(FLOW_BUILD)/route.odb flow/eco.tcl flow/reroute.tcl $(STAGE_TCL) $(FLOW_SDC) FORCE
 	$(content_stamp)
 
-$(FLOW_BUILD)/route.inputs: $(FLOW_BUILD)/eco.odb flow/antenna.tcl $(STAGE_TCL) FORCE
+$(FLOW_BUILD)/route.inputs: $(FLOW_BUILD)/routed.odb flow/antenna.tcl flow/reroute.tcl $(STAGE_TCL) FORCE
 	$(content_stamp)
 
-$(FLOW_BUILD)/final.inputs: $(FLOW_BUILD)/route.odb flow/finish.tcl $(STAGE_TCL) $(FLOW_SDC) FORCE
+$(FLOW_BUILD)/final.inputs: $(FLOW_BUILD)/$(FINAL_SOURCE).odb flow/finish.tcl $(STAGE_TCL) $(FLOW_SDC) FORCE
 	$(content_stamp)
 
 $(FLOW_BUILD)/gds.inputs: $(FINAL_DIR)/6_final.def $(SRAM_VIEWS) FORCE
@@ -144,25 +145,27 @@ $(FLOW_BUILD)/routed.odb: $(FLOW_BUILD)/routed.inputs
 	set -o pipefail; openroad -no_init -no_splash -threads $(ROUTE_CORES) -exit flow/detail_route.tcl 2>&1 \
 	    | tee $(FLOW_BUILD)/logs/detail_route.log
 
-# Repair on extracted parasitics; only the changed nets are routed again
-$(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/eco.inputs
-	set -o pipefail; openroad -no_init -no_splash -threads $(ROUTE_CORES) -exit flow/eco.tcl 2>&1 \
-	    | tee $(FLOW_BUILD)/logs/eco.log
-
-eco: $(FLOW_BUILD)/eco.odb
-
 $(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/route.inputs
-	set -o pipefail; openroad -no_init -no_splash -threads $(ROUTE_CORES) -exit flow/antenna.tcl 2>&1 \
+	set -o pipefail; STAGE_LOG=$(FLOW_BUILD)/logs/antenna.log openroad -no_init -no_splash -threads $(ROUTE_CORES) -exit flow/antenna.tcl 2>&1 \
 	    | tee $(FLOW_BUILD)/logs/antenna.log
 
 route: $(FLOW_BUILD)/route.odb
+
+# Repair on extracted parasitics; only the changed nets are routed again
+$(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/eco.inputs
+	set -o pipefail; ECO_PHASE=extract openroad -no_init -no_splash -threads $(ROUTE_CORES) -exit flow/eco.tcl 2>&1 \
+	    | tee $(FLOW_BUILD)/logs/eco_extract.log
+	set -o pipefail; ECO_PHASE=repair STAGE_LOG=$(FLOW_BUILD)/logs/eco.log openroad -no_init -no_splash -threads $(ROUTE_CORES) -exit flow/eco.tcl 2>&1 \
+	    | tee $(FLOW_BUILD)/logs/eco.log
+
+eco: $(FLOW_BUILD)/eco.odb
 
 # ============================================================================
 # Fill, final views and GDS
 # ============================================================================
 
 $(FINAL_DIR)/6_final.odb $(FINAL_DIR)/6_final.def $(FINAL_DIR)/6_final.v &: $(FLOW_BUILD)/final.inputs
-	set -o pipefail; QT_QPA_PLATFORM=offscreen $(OPENROAD_RUN) flow/finish.tcl 2>&1 | tee $(FLOW_BUILD)/logs/finish.log
+	set -o pipefail; FINAL_SOURCE=$(FINAL_SOURCE) QT_QPA_PLATFORM=offscreen $(OPENROAD_RUN) flow/finish.tcl 2>&1 | tee $(FLOW_BUILD)/logs/finish.log
 
 final: $(FINAL_DIR)/6_final.odb
 
