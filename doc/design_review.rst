@@ -49,7 +49,7 @@ and what it showed. The bench figures come from commit 95948bb.
      - high
      - Samples are written straight into their FIFO lane; 13 clocks planned.
      - latency script at D = 2 and 4, r = 0.5, 0.75, 1.0, RTL and netlist
-     - 12 clocks on RTL and on the R5 placed netlist
+     - 12 clocks on RTL and on the R9 final netlist
    * - DR-4
      - The step could not hold r = 0.5 in 32 bits and could load half-written.
      - high
@@ -71,14 +71,16 @@ and what it showed. The bench figures come from commit 95948bb.
      - Phase pipeline ahead of the data; three lane stages with one
        multiplier array each.
      - placed timing at ss within 5% of the period
-     - +0.018 ns placed (R5); -0.077 ns at global route (R8)
+     - +0.018 ns placed (R5); -0.077 ns at global route (R8); -0.309 ns
+       at sign-off (R9), on a configuration-to-bank-address path, open
    * - DR-7
      - The sample tree might not reach the east end within 3.5 ns.
      - medium
      - East units packed against the bank array; scripted trunk from a central
        root gate.
      - trial clock tree at placement, insertion delay and skew script
-     - sample tree 3.252 to 3.753 ns at ss with the derate (R8), over
+     - sample tree 2.951 to 3.719 ns and 0.768 ns skew at ss on the
+       sign-off parasitics (R9, estimate), over
    * - DR-8
      - The floorplan did not fit as drawn and the read address pins faced away
        from the read data.
@@ -87,7 +89,7 @@ and what it showed. The bench figures come from commit 95948bb.
        registers beside ``addr1``.
      - floorplan check in CI; global route overflow
      - check passes; no overflow after moving antenna repair, detailed
-       route clean (R8)
+       route clean (R8, R9); sign-off routing and DRC clean (R9)
    * - DR-9
      - CI could not finish in 20 minutes with a flat block of this size.
      - medium
@@ -164,7 +166,7 @@ Each is answered in the specification.
      - None needed: port budgets count from the mean clock arrival at the
        registers, so the flop keeps about 3.7 ns.
      - sign-off port timing of ``smp_stop_ack`` at ss
-     - open
+     - +1.449 ns at ss (R9)
    * - SR-5
      - A ring command during a recalibration changed controller state on
        runt pulses.

@@ -14,7 +14,9 @@ at ss_100C_1v60 with 5% OCV and the specification's uncertainty, in ns, for
 ``clk_sample``; hold is at ff_n40C_1v95. Placement runs have ideal clocks and
 placement parasitics, so their hold and DRC columns are empty. Clock tree
 rows use placement parasitics and global route rows global-route parasitics.
-Area is standard-cell area without the six SRAMs (1.144 mm2).
+Area is standard-cell area without the six SRAMs (1.144 mm2). Sign-off rows
+take sign-off's extracted parasitics, and their cell count is sign-off's
+placed cells without fill, taps and decaps.
 
 =====  ==========  ==========  ==========  =======  =====  ========  =====  =========  ==========  ================================
 Run    Commit      Stage       WNS         TNS      Hold   Overflow  DRC    Cells      Area (mm2)  Record
@@ -31,4 +33,6 @@ R8     fee6ea1     clock tree  +0.064      0           +0.101                   
 R8     fee6ea1     global rt.                                   131                                ``06_first_full_pass.rst`` (try a, failed)
 R8     5d25591     global rt.  -0.077      -4.4        +0.104   0                       0.806       ``06_first_full_pass.rst`` (try d)
 R8     5d25591     detail rt.                                   0         0                    ``06_first_full_pass.rst`` (antenna repair failed)
+R9     07cb2a4     detail rt.                                        0                             ``07_routed_signoff.rst``
+R9     80a0ccc     sign-off    -0.309      -1.812   +0.079           0      67,979     0.759       ``07_routed_signoff.rst`` (no antenna repair)
 =====  ==========  ==========  ==========  =======  =====  ========  =====  =========  ==========  ================================
