@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] reroute.tcl]
+source [file join [file dirname [info script]] net_names.tcl]
 
 set ::clock_tree_built 1
 open_stage [file join $build_dir route.odb]
@@ -13,17 +14,7 @@ set block [ord::get_db_block]
 
 clear_tree_rules
 
-# A net that shares its name with a cell (the inserted clock buffers) takes a
-# suffix. Otherwise its SPEF nodes read as that cell's pins and the clock
-# nets lose their parasitics, and no simulator accepts the netlist.
-set renamed 0
-foreach net [$block getNets] {
-    if {[$block findInst [$net getName]] ne "NULL"} {
-        $net rename "[$net getName]_net"
-        incr renamed
-    }
-}
-puts "eco: $renamed nets renamed"
+rename_cell_named_nets eco
 
 # Extraction rewrites the routed wires and drops the router's patches, after
 # which the detailed router stops on non-orthogonal segments (DRT-1010). The

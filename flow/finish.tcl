@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] net_names.tcl]
 
 set ::clock_tree_built 1
 open_stage [file join $build_dir $::env(FINAL_SOURCE).odb]
@@ -21,18 +22,7 @@ check_placement -verbose
 # Views
 # ============================================================================
 
-# A net that shares its name with a cell (inserted clock buffers) cannot be
-# declared in a Verilog netlist, and its SPEF nodes would read as that cell's
-# pins, so such nets take a suffix
-set block [ord::get_db_block]
-set renamed 0
-foreach net [$block getNets] {
-    if {[$block findInst [$net getName]] ne "NULL"} {
-        $net rename "[$net getName]_net"
-        incr renamed
-    }
-}
-puts "finish: $renamed nets renamed"
+rename_cell_named_nets finish
 
 # The database and DEF are written ahead of any extraction, which would drop
 # the router's patches

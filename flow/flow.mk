@@ -67,13 +67,13 @@ $(FLOW_BUILD)/grt.inputs: $(FLOW_BUILD)/cts_repaired.odb flow/global_route.tcl $
 $(FLOW_BUILD)/routed.inputs: $(FLOW_BUILD)/grt.odb flow/detail_route.tcl $(STAGE_TCL) FORCE
 	$(content_stamp)
 
-$(FLOW_BUILD)/eco.inputs: $(FLOW_BUILD)/route.odb flow/eco.tcl flow/reroute.tcl $(STAGE_TCL) $(FLOW_SDC) FORCE
+$(FLOW_BUILD)/eco.inputs: $(FLOW_BUILD)/route.odb flow/eco.tcl flow/reroute.tcl flow/net_names.tcl $(STAGE_TCL) $(FLOW_SDC) FORCE
 	$(content_stamp)
 
 $(FLOW_BUILD)/route.inputs: $(FLOW_BUILD)/routed.odb flow/antenna.tcl flow/reroute.tcl $(STAGE_TCL) FORCE
 	$(content_stamp)
 
-$(FLOW_BUILD)/final.inputs: $(FLOW_BUILD)/$(FINAL_SOURCE).odb flow/finish.tcl $(STAGE_TCL) $(FLOW_SDC) FORCE
+$(FLOW_BUILD)/final.inputs: $(FLOW_BUILD)/$(FINAL_SOURCE).odb flow/finish.tcl flow/net_names.tcl $(STAGE_TCL) $(FLOW_SDC) FORCE
 	$(content_stamp)
 
 $(FLOW_BUILD)/gds.inputs: $(FINAL_DIR)/6_final.def $(SRAM_VIEWS) FORCE
