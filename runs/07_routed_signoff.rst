@@ -13,11 +13,11 @@ R9 continues R8 from its global-route database (try d, commit 5d25591). The
 detailed route ran on twelve threads with the split stage of commit 07cb2a4.
 ECO tries a to c ran with the versions of ``flow/eco.tcl`` between commits
 5a8cef0 and 80a0ccc, the antenna and final stages with the scripts of commit
-80a0ccc, and the sign-off run with its configuration. The stages ran from ``make`` with the
-placement, tree, global-route and routed databases held as they were built,
-since later commits changed inputs that those stages read. Slacks are
-at ss with the 5% derate and the specification's uncertainty unless stated,
-in ns.
+80a0ccc, and the sign-off run with its configuration. The stages ran from
+``make`` with the placement, tree, global-route and routed databases held as
+they were built, since later commits changed inputs that those stages read.
+Slacks are at ss with the 5% derate and the specification's uncertainty
+unless stated, in ns.
 
 2 Detailed Route
 ================
@@ -44,8 +44,9 @@ Try   Fault                                             Fix
 ====  ================================================  ===============================================
 a     1,001 SPEF nodes of 74 tree nets read as pins     nets that share a cell's name take a suffix
       of the cells of the same name (STA-1652), so      ahead of extraction
-      setup read -0.398 and hold -0.187 at ff and
-      44 needless hold buffers went in
+      setup read -0.398 and hold -0.187 at ff, and
+      the repair inserted 44 hold buffers for misses
+      that did not exist (the run was stopped)
 b     extraction in the same session rewrote the        the routed database is extracted in a session
       routed wires, and the router stopped on           of its own (``ECO_PHASE=extract``)
       non-orthogonal segments (DRT-1010)
@@ -82,8 +83,8 @@ at ff, with 48% utilization.
 
 ``signoff run signoff/tonopah_src.toml -j 8 --record`` ran on the final
 database and GDS of section 4 (commit 80a0ccc records its figures in
-``runs/signoff.csv``). It took 52 minutes on eight workers, the DRC deck
-alone 51. The verdict:
+``runs/signoff.csv``). It finished after 51 minutes on eight workers, with
+the DRC deck last. The verdict:
 
 ::
 
@@ -155,14 +156,15 @@ read-address register of bank 4. It has 11 ns of logic and wire with slews of
    -0.3088   slack (VIOLATED)
 
 The shift-mode hold misses are at the west data ports, whose 25% budget in
-shift the flow's functional constraints do not hold. The electrical slew
-misses come almost entirely from three constant-zero nets. A single conb_1
+shift the flow's functional constraints do not hold. Of the 2,487 electrical
+slew misses at ss, 2,296 are on three constant-zero nets. A single conb_1
 in each of the two first-halfband outputs and the second-halfband output
 drives 1,020 to 1,024 inputs of the adder trees, 7.0 ns of slew at ss. The
-flow leaves tie cells unsplit. The capacitance misses are on the SRAMs' dout1
+flow leaves tie cells unsplit. The other 191 misses, in the cascade engine
+and elsewhere, have not been examined. The capacitance misses are on the SRAMs' dout1
 nets (up to 178 fF against the macro's 27.56 fF) and one Farrow controller
 buffer; why the flow's repair left them has not been examined yet. The clock
-slew at tt fails on the leaf clusters of every tree.
+slew at tt fails on 6,021 of the 7,386 clock pins.
 
 6 Own Checks on the Final Database
 ==================================
@@ -207,8 +209,8 @@ The clock report on the sign-off SPEF, at ss:
 parallel with the sign-off run. It took the tree's non-default rules off,
 found the 797 nets (911 pins) that sign-off reports, and inserted 3,611
 diodes without the GRT-0183 stop of R8. Each detailed route that followed
-stopped with DRT-1231 on RESET_B pins of flops on reset-tree leaf nets that
-the repair had not touched, each time on other pins:
+stopped with DRT-1231 on RESET_B pins of flops on reset-tree leaf nets, each
+time on other pins:
 
 ::
 
@@ -219,9 +221,39 @@ the repair had not touched, each time on other pins:
 
 Each attempt costs about ten minutes of pin access and a partial first
 iteration, and attempt 3 reached 90% of that iteration with 15,138
-violations from the diodes before it stopped. ATTEMPT4
+violations from the diodes before it stopped. Attempt 4 passed pin access
+and finished its first iteration with 15,648 violations, and was still
+converging when this record was written, so no antenna-repaired database
+enters it.
+
+Every stop fell on the RESET_B pin of a flop (``sdfrtp``) on a reset leaf
+net, and the same two pins stopped the ECO route of section 3, where one
+resized cell and two rerouted nets were the only edits. The router's pin access on an already
+routed database is the likely cause; it has not been isolated.
 
 8 Not Run or Open
 =================
 
-OPEN
+Each sign-off miss stands in ``signoff/pending`` with its figure, and the
+clock report under ``clock-report-final``. The causes found so far point to
+these changes, none of which has run yet:
+
+- antenna repair that completes on the routed database (section 7), or at
+  global route with a ratio margin, as the kit's known remedy;
+- tie fanout repair at placement, so that no conb_1 drives more than a few
+  inputs (the electrical slew misses);
+- lighter loads on the tree's buffers, whose trunk and branch nets carry up
+  to 280 fF, and a shorter sample trunk (clock slew at tt, ``clk_sample``
+  insertion delay and skew at ss);
+- the configuration-to-bank-address paths, which change only while the
+  sample domain is stopped, either timed as they are with stronger drivers
+  or given an exception backed by an assertion;
+- hold repair of the west ports in scan shift;
+- the dout1 capacitance of the SRAMs.
+
+``make signoff`` from a clean checkout has not run. The ECO stage has not
+completed on this database. ``make handoff`` wrote the abstract LEF (161
+pins with the met4 supply pins), Liberty models for ss and ff (75 setup and
+72 hold arcs each), the SPEF of the flow's own extraction, the netlist, the
+GDS and both SDCs from this final database. The views have not been read
+back in a chip-level run.
