@@ -24,7 +24,8 @@ report misses the sample clock's insertion delay and skew at ss. The block is
 flat, so no flat timing across a hierarchy is needed. The R9 stages ran from
 make with the earlier databases held as built; `make signoff` has not yet run
 end to end from a clean checkout, and the ECO and antenna stages have not
-completed on the routed database (the router stops with DRT-1231).
+completed on the routed database (the router stops with DRT-1231). `make
+handoff` has written the hand-off views from the R9 final database.
 
 ## Targets and results
 
