@@ -218,13 +218,16 @@ time on other pins:
    reroute: attempt 1 stopped with DRT-1231, wires destroyed on 2 nets: net7022 net6957
    reroute: attempt 2 stopped with DRT-1231, wires destroyed on 5 nets: net6864 net6992 net6886 net6933 net6895
    reroute: attempt 3 stopped with DRT-1231, wires destroyed on 2 nets: net7011 net6944
+   reroute: attempt 4 stopped with DRT-1231, wires destroyed on 1 nets: net6946
+   Error: antenna.tcl, 21 reroute: detailed route still stops after four attempts
 
 Each attempt costs about ten minutes of pin access and a partial first
 iteration, and attempt 3 reached 90% of that iteration with 15,138
-violations from the diodes before it stopped. Attempt 4 passed pin access
-and finished its first iteration with 15,648 violations, and was still
-converging when this record was written, so no antenna-repaired database
-enters it.
+violations from the diodes before it stopped. Attempt 4 got through four
+iterations (27,962, 17,014, 16,747 and 15,648 violations) and stopped in the
+fifth. The stage saved no database. The violations fell by only 8% over the
+last two iterations, so this repair after detailed routing would have been
+slow to converge even without the stops.
 
 Every stop fell on the RESET_B pin of a flop (``sdfrtp``) on a reset leaf
 net, and the same two pins stopped the ECO route of section 3, where one
