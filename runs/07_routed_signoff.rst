@@ -231,8 +231,13 @@ slow to converge even without the stops.
 
 Every stop fell on the RESET_B pin of a flop (``sdfrtp``) on a reset leaf
 net, and the same two pins stopped the ECO route of section 3, where one
-resized cell and two rerouted nets were the only edits. The router's pin access on an already
-routed database is the likely cause; it has not been isolated.
+resized cell and two rerouted nets were the only edits. A detailed route
+started on the saved routed database with no edit at all, and with the
+tree's non-default rules left on, stopped on the same two pins in its first
+iteration. The stop therefore comes from routing a saved database again, not
+from any edit. In R8 the antenna repair ran in the session of the detailed
+route and reached its global route, so repair in that session is the next
+thing to try.
 
 8 Not Run or Open
 =================
@@ -241,8 +246,9 @@ Each sign-off miss stands in ``signoff/pending`` with its figure, and the
 clock report under ``clock-report-final``. The causes found so far point to
 these changes, none of which has run yet:
 
-- antenna repair that completes on the routed database (section 7), or at
-  global route with a ratio margin, as the kit's known remedy;
+- antenna repair and ECO edits in the detailed route's own session, since a
+  saved routed database stops the router (section 7), or antenna repair at
+  global route with a ratio margin;
 - tie fanout repair at placement, so that no conb_1 drives more than a few
   inputs (the electrical slew misses);
 - lighter loads on the tree's buffers, whose trunk and branch nets carry up
