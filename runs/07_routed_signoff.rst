@@ -234,8 +234,9 @@ net, and the same two pins stopped the ECO route of section 3, where one
 resized cell and two rerouted nets were the only edits. A detailed route
 started on the saved routed database with no edit at all, and with the
 tree's non-default rules left on, stopped on the same two pins in its first
-iteration. The stop therefore comes from routing a saved database again, not
-from any edit. In R8 the antenna repair ran in the session of the detailed
+iteration, and so did one with ``-no_pin_access``, although the database
+holds three preferred access points on each of the two pins. The stop
+therefore comes from routing a saved database again, not from any edit. In R8 the antenna repair ran in the session of the detailed
 route and reached its global route, so repair in that session is the next
 thing to try.
 
