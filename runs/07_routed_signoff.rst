@@ -250,8 +250,12 @@ these changes, none of which has run yet:
 - antenna repair and ECO edits in the detailed route's own session, since a
   saved routed database stops the router (section 7), or antenna repair at
   global route with a ratio margin;
-- tie fanout repair at placement, so that no conb_1 drives more than a few
-  inputs (the electrical slew misses);
+- the constant rows of the halfband output trees (the electrical slew
+  misses). ``halfband_output`` passes its shifted rows and its constant row
+  to ``carry_save_tree`` without ``KNOWN_MASK``, which the multipliers give,
+  so the zeros cross the kept module boundary as three tie nets. Passing the
+  mask is an RTL change that this report gives reason for; tie fanout repair
+  at the floorplan, as the stock flow does, is the flow-side remedy;
 - lighter loads on the tree's buffers, whose trunk and branch nets carry up
   to 280 fF, and a shorter sample trunk (clock slew at tt, ``clk_sample``
   insertion delay and skew at ss);
