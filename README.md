@@ -12,7 +12,7 @@ it. The block is one flat level, `tonopah_src`, in sky130hd with six
 
 The block is not signed off. The RTL is frozen at commit 34c9e87, and the
 outline is fixed at 45% utilization of the frozen design. The first full
-pass has been routed to GDS and signed off once (R9,
+pass has been routed to GDS and through one full sign-off run (R9,
 `runs/07_routed_signoff.rst`, figures from commit 80a0ccc in
 `runs/signoff.csv`): 25 checks pass, among them routing, DRC, LVS, IR drop,
 power, the gate-level stop/restart runs, equivalence and crossings. Four
