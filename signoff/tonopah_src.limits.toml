@@ -119,3 +119,8 @@ min    = 40
 [[goal]]
 figure = "bench_stop_cycles"
 max    = 50000
+
+# Outline fixed at RTL freeze: 45% utilization of the frozen design, about 2:1
+[[goal]]
+figure = "die_area_um2"
+max    = 4143000
