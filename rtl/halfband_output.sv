@@ -81,6 +81,29 @@ module halfband_output
   localparam int                   ROWS       = DIGIT_ROWS + 2;
   localparam logic [SUM_WIDTH-1:0] CONSTANT   = constant_row();
 
+  // Bits of the rows that hold the same value at every instance: the zeros
+  // below and above each shifted pair pattern and the centre, and the whole
+  // constant row. The tree folds them, so no adder is built on a constant.
+  function automatic logic [ROWS*SUM_WIDTH-1:0] known_mask();
+    logic [ROWS*SUM_WIDTH-1:0] mask;
+    int                        rank;
+    mask = '1;
+    rank = 0;
+    for (int k = 0; k < TABLE_BITS; k++) begin
+      if (NONZERO[k]) begin
+        for (int b = k % DIGITS; b < k % DIGITS + PAIR_WIDTH && b < SUM_WIDTH; b++)
+          mask[rank*SUM_WIDTH + b] = 1'b0;
+        rank++;
+      end
+    end
+    for (int b = 16; b < 16 + SAMPLE_WIDTH && b < SUM_WIDTH; b++)
+      mask[DIGIT_ROWS*SUM_WIDTH + b] = 1'b0;
+    return mask;
+  endfunction
+
+  localparam logic [ROWS*SUM_WIDTH-1:0] KNOWN_MASK  = known_mask();
+  localparam logic [ROWS*SUM_WIDTH-1:0] KNOWN_VALUE = {CONSTANT, {(DIGIT_ROWS + 1)*SUM_WIDTH{1'b0}}};
+
   // ==========================================================================
   // Stage 2: pair products as shifted rows
   // ==========================================================================
@@ -117,8 +140,10 @@ module halfband_output
   assign rows[(DIGIT_ROWS + 1)*SUM_WIDTH +: SUM_WIDTH] = CONSTANT;
 
   carry_save_tree #(
-    .ROWS  (ROWS),
-    .WIDTH (SUM_WIDTH)
+    .ROWS        (ROWS),
+    .WIDTH       (SUM_WIDTH),
+    .KNOWN_MASK  (KNOWN_MASK),
+    .KNOWN_VALUE (KNOWN_VALUE)
   ) u_tree (
     .rows  (rows),
     .sum   (sum_next),

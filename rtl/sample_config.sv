@@ -10,6 +10,8 @@ module sample_config (
   input  logic [31:0] step,
   output logic        bypass,
   output logic [2:0]  stages,
+  output logic        cascade_on,
+  output logic        farrow_direct,
   output logic [31:0] step_copy
 );
 
@@ -38,5 +40,29 @@ module sample_config (
       step_copy <= step;
     end
   end
+
+  // The stage count decoded into registers of its own, loaded on the same
+  // edge as stages: cascade_on gates the engine's input valid, and
+  // farrow_direct selects the Farrow source. The decode then leaves the paths
+  // that fan out across the bank array. Each is kept apart, so that synthesis
+  // does not merge it with another register.
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      cascade_on <= 1'b0;
+    else if (load)
+      cascade_on <= next_stages != 3'd0;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      farrow_direct <= 1'b1;
+    else if (load)
+      farrow_direct <= next_stages == 3'd0;
+  end
+
+  decoded_stages: assert property (@(posedge clk) disable iff (!rst_n)
+    cascade_on == (stages != 3'd0) && farrow_direct == (stages == 3'd0));
 
 endmodule

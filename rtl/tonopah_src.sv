@@ -172,18 +172,22 @@ module tonopah_src (
   logic [31:0] ring_step;
   logic        bypass;
   logic [2:0]  stages;
+  logic        cascade_on;
+  logic        farrow_direct;
   logic [31:0] step;
 
   // On the free-running leaf, because the load comes while the gate is closed
   sample_config u_smp_config (
-    .clk       (clk_sample),
-    .rst_n     (smp_rst_n),
-    .load      (smp_load),
-    .decim     (ring_decim),
-    .step      (ring_step),
-    .bypass    (bypass),
-    .stages    (stages),
-    .step_copy (step)
+    .clk           (clk_sample),
+    .rst_n         (smp_rst_n),
+    .load          (smp_load),
+    .decim         (ring_decim),
+    .step          (ring_step),
+    .bypass        (bypass),
+    .stages        (stages),
+    .cascade_on    (cascade_on),
+    .farrow_direct (farrow_direct),
+    .step_copy     (step)
   );
 
   // ==========================================================================
@@ -243,7 +247,7 @@ module tonopah_src (
   );
 
   // the engine idles when no cascade stage is in use
-  assign cascade_in_valid = hb2_count[0] & (stages != 3'd0);
+  assign cascade_in_valid = hb2_count[0] & cascade_on;
 
   cascade_engine u_cascade (
     .clk       (smp_gated_clk),
@@ -257,8 +261,8 @@ module tonopah_src (
   );
 
   // Farrow source
-  assign farrow_count = (stages == 3'd0) ? hb2_count : {1'b0, cascade_valid};
-  assign farrow_data  = (stages == 3'd0) ? hb2_data : {16'd0, cascade_data};
+  assign farrow_count = farrow_direct ? hb2_count : {1'b0, cascade_valid};
+  assign farrow_data  = farrow_direct ? hb2_data : {16'd0, cascade_data};
 
   farrow_ctrl u_farrow_ctrl (
     .clk        (smp_gated_clk),
