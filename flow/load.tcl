@@ -14,12 +14,46 @@ proc read_corners {} {
     read_liberty -corner fast $sram_lib
 }
 
+# Wire resistance and capacitance scale of each corner. The platform's layer
+# values are nominal, while sign-off extracts with the kit's maximum rules at
+# ss and its minimum rules at ff. On the routed R9 database these gave 32 to
+# 40% more resistance and 2 to 14% more capacitance at ss, and 22 to 25% less
+# and 1 to 9% less at ff, which cost 0.27 ns on the worst setup path.
+set corner_rc_scale {
+    slow  1.36  1.08
+    fast  0.77  0.95
+}
+
+proc set_corner_rc {} {
+    global kit_platform corner_rc_scale
+    set file [open $kit_platform/setRC.tcl]
+    set lines [split [read $file] "\n"]
+    close $file
+    foreach {corner resistance_scale capacitance_scale} $corner_rc_scale {
+        set layers 0
+        foreach line $lines {
+            if {[regexp {^set_layer_rc -layer (\S+) -capacitance (\S+) -resistance (\S+)} $line -> layer capacitance resistance]} {
+                set_layer_rc -corner $corner -layer $layer -capacitance [expr {$capacitance * $capacitance_scale}] \
+                    -resistance [expr {$resistance * $resistance_scale}]
+                incr layers
+            } elseif {[regexp {^set_layer_rc -via (\S+) -resistance (\S+)} $line -> via resistance]} {
+                set_layer_rc -corner $corner -via $via -resistance $resistance
+            }
+        }
+        if {$layers != 6} {
+            error "load: $layers layers of the platform's RC values read, not 6"
+        }
+        set_wire_rc -corner $corner -signal -layer met1
+        set_wire_rc -corner $corner -clock -layer met3
+    }
+}
+
 # The flow leaves scan_en and test_mode free, so shift paths get hold repair
 proc read_constraints {} {
-    global project_root kit_platform
+    global project_root
     set ::test_pins_free 1
     read_sdc [file join $project_root constraints tonopah_src_func.sdc]
-    source $kit_platform/setRC.tcl
+    set_corner_rc
 }
 
 proc open_stage {database} {

@@ -91,6 +91,11 @@ set place_density 0.50
 # Cells, taps and macros over the core, after scan, taps and repair
 set utilization_max 60.0
 
+# Slew and capacitance margins of electrical repair (% of the limit), which
+# aims data nets at 0.75 ns against the constraints' 1.5 ns
+set repair_slew_margin 50
+set repair_cap_margin  20
+
 # Timing repair margins after the tree, at both corners (ns)
 set setup_margin 0.05
 set hold_margin  0.10
@@ -105,6 +110,16 @@ set route_adjustments {
     met4  0.10
 }
 set route_end_iteration 64
+# Resistance per cut (ohm), the kit's typical values, which the technology
+# LEF leaves out. Extraction of the routed design sets them.
+set cut_resistance {
+    mcon  9.3
+    via   4.5
+    via2  3.41
+    via3  3.41
+    via4  0.38
+}
+
 set fill_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 
 # ============================================================================
