@@ -189,18 +189,21 @@ gds: $(FINAL_DIR)/6_final.gds
 # Hand-off views
 # ============================================================================
 
-# GDS, abstract LEF, a Liberty model for each corner, SPEF, netlist and the
-# constraints of both modes. Each corner's model is written in its own session.
+# GDS, abstract LEF, a Liberty model and SPEF for each corner, netlist, the
+# constraints of both modes and the integration documents. Each corner's model
+# is written in its own session.
 HANDOFF_DIR := build/handoff
 
 handoff: $(FINAL_DIR)/6_final.gds
-	@mkdir -p $(HANDOFF_DIR)
-	set -o pipefail; HANDOFF_CORNER=slow $(OPENROAD_RUN) flow/handoff.tcl 2>&1 | tee $(FLOW_BUILD)/logs/handoff_slow.log
-	set -o pipefail; HANDOFF_CORNER=fast $(OPENROAD_RUN) flow/handoff.tcl 2>&1 | tee $(FLOW_BUILD)/logs/handoff_fast.log
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR) $(FLOW_BUILD)/logs
+	set -o pipefail; HANDOFF_CORNER=ss $(OPENROAD_RUN) flow/handoff.tcl 2>&1 | tee $(FLOW_BUILD)/logs/handoff_ss.log
+	set -o pipefail; HANDOFF_CORNER=tt $(OPENROAD_RUN) flow/handoff.tcl 2>&1 | tee $(FLOW_BUILD)/logs/handoff_tt.log
+	set -o pipefail; HANDOFF_CORNER=ff $(OPENROAD_RUN) flow/handoff.tcl 2>&1 | tee $(FLOW_BUILD)/logs/handoff_ff.log
 	cp $(FINAL_DIR)/6_final.gds $(HANDOFF_DIR)/tonopah_src.gds
 	cp $(FINAL_DIR)/6_final.v $(HANDOFF_DIR)/tonopah_src.v
 	cp constraints/tonopah_src_func.sdc constraints/tonopah_src_shift.sdc $(HANDOFF_DIR)
-	cp doc/integration.rst $(HANDOFF_DIR)
+	cp doc/interface.rst doc/integration.rst doc/stop_restart.rst doc/release.rst $(HANDOFF_DIR)
 
 # ============================================================================
 # CI path

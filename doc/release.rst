@@ -1,0 +1,123 @@
+.. ----------------------------------------------------------------------------
+.. release.rst  Release note of the tonopah_src hand-off
+.. ----------------------------------------------------------------------------
+
+==========================
+Tonopah-SRC Release Note
+==========================
+
+1 Design
+========
+
+Tonopah-SRC is the decimating resampler of one channel of the two-channel
+digitizer. It accepts four 14-bit samples on every edge of the 82.5 MHz
+sample clock on its west edge, decimates by 2 to 128, resamples by any ratio
+from 0.5 to 1 and delivers 64-bit words of four samples on the 62.5 MHz
+output clock on its east edge. A 20 MHz register ring on its north edge
+configures it and stops and restarts its domains. The block is one flat
+level, ``tonopah_src``, in sky130hd with six
+``sky130_sram_1kbyte_1rw1r_32x256_8`` history banks, on a die of 2,863.04 by
+1,447.04 um.
+
+This note describes the hand-off of run R9, the final database and sign-off
+run of commit 80a0ccc. The block is not signed off.
+
+2 Delivered Views
+=================
+
+``make handoff`` writes the views below into ``build/handoff/`` from the
+final database. Each Liberty model and SPEF is written in a session of its
+own corner.
+
+==================================  ==============================================
+File                                Content
+==================================  ==============================================
+``tonopah_src.gds``                 layout
+``tonopah_src.lef``                 abstract with pins, obstructions and the met4
+                                    supply pins
+``tonopah_src.v``                   netlist of the final database
+``tonopah_src_ss_100C_1v60.lib``    timing model of ``func`` at ss
+``tonopah_src_tt_025C_1v80.lib``    timing model of ``func`` at tt
+``tonopah_src_ff_n40C_1v95.lib``    timing model of ``func`` at ff
+``tonopah_src_<corner>.spef``       parasitics of each of the three corners
+``tonopah_src_func.sdc``            constraints of the functional mode
+``tonopah_src_shift.sdc``           constraints of scan shift
+``interface.rst``                   ports, ring frames, registers and the outcome
+                                    of requests that meet
+``integration.rst``                 pin positions, clock latency, supply, reset
+                                    and stop sequences, scan, port timing and the
+                                    measured risks
+``stop_restart.rst``                the stop and restart test and its result
+``release.rst``                     this note
+==================================  ==============================================
+
+The views of this note were written from the R9 final database by
+``flow/handoff.tcl``, one session for each corner, and by the copy commands
+of the hand-off target. They have not been read back in a chip-level run.
+
+3 Sign-off Result
+=================
+
+The full sign-off run of R9 ended as follows:
+
+::
+
+   SIGNOFF FAIL tonopah_src (not signed off): 25 passed; failed: antenna, slack, clocks, electrical;
+   not applicable: frozen, rebuilt, levels, faults, record
+
+The targets of the specification are listed below with the R9 figures.
+Figures that rest on the SRAMs' typical-only timing view are estimates.
+
+=================================  ==========================  ===================================  =========
+Target                             Specification               R9                                   State
+=================================  ==========================  ===================================  =========
+Throughput in and out              330 and 165 MS/s            330.006 and 165.003 MS/s             met
+Stop and restart test              40 events, < 50,000 clocks  64 events in 31,375 clocks, RTL and  met
+                                                               both netlists
+Wideband latency                   fixed, at most 18 clocks    12 clocks at D = 2 and 4, netlist    met
+Setup at ss with OCV               0 ns                        -0.309 ns, 9 endpoints               open
+Hold at ss and ff                  0 ns                        +0.079 ns in ``func``, -0.011 ns in  open
+                                                               ``shift`` at ff
+Recovery and removal               0 ns                        +5.466 ns at ss, +0.134 ns at ff     met
+Insertion delay                    3.5, 3.0, 3.0 ns            3.719, 1.554, 1.634 ns at ss         open
+                                                               (estimate)
+Skew                               0.6 ns                      0.768, 0.154, 0.071 ns at ss         open
+                                                               (estimate)
+Static IR drop                     3% a rail                   0.47% (estimate)                     met
+Routing, DRC, LVS                  clean                       clean                                met
+Antennas                           none                        797 nets                             open
+Slew and capacitance               sign-off limits             2,487 and 48 pins over at ss         open
+=================================  ==========================  ===================================  =========
+
+4 Known Limits
+==============
+
+The open items are the following. Each stands in the project's pending list
+with its figure and cause.
+
+* The final database has no antenna repair. A detailed route started again on
+  the saved routed database stops on reset pins, so neither the antenna
+  repair nor the ECO stage has completed.
+* Setup misses by 0.309 ns at ss on nine paths from the sample configuration
+  registers to the read-address registers of bank 4 and to the Farrow
+  controller's tap registers.
+* Hold misses by 0.011 ns at ff in scan shift on 27 paths from ``smp_data``
+  to the west port register.
+* The sample clock's insertion delay (3.719 ns) and skew (0.768 ns) exceed
+  3.5 ns and 0.6 ns at ss, and the clock pin slew at tt exceeds the sign-off
+  limit of 150 ps (346.6 ps).
+* Three constant-zero nets in the halfband output trees, each from one tie
+  cell, give 2,296 of the 2,487 slew misses. The SRAMs' read-data nets carry
+  up to 178 fF against the macro's 27.56 fF.
+
+The hand-off views have limits of their own:
+
+* The timing models leave out the 5% OCV derate and are optimistic against
+  sign-off by up to 0.50 ns at ss, 0.27 ns at tt and 0.18 ns at ff on the
+  ports. They cover ``func`` only.
+* Every timing figure that passes through an SRAM rests on its typical view,
+  derated by 10%, and is an estimate, as are the power and the IR drop, which
+  take each SRAM at 6 mW.
+* The constraints read the port-budget procedures of the sign-off tool's
+  installation, which must be present where they are read.
+* ``make signoff`` has not run end to end from a clean checkout.
