@@ -80,11 +80,11 @@ A run passes only when none of these fails and its last line is
 The run's arguments give no seed, so the testbench takes seed 1 and seeds
 its random draws from it. The simulator's own random starts in the
 gate-level runs fill registers and memories but do not change these draws,
-so every run below has the same sequence of events. The clock count starts
-after the first restart and 200 to 300 clocks of traffic, and ends when the
-final progress and counter checks are done. It is the elapsed time in
-sample clock periods, halted and disturbed clocks included. The west source
-presents a word with ``smp_valid`` on 90% of the clocks.
+so every run of one testbench has the same sequence of events. The clock
+count starts after the first restart and 200 to 300 clocks of traffic, and
+ends when the final progress and counter checks are done. It is the elapsed
+time in sample clock periods, halted and disturbed clocks included. The west
+source presents a word with ``smp_valid`` on 90% of the clocks.
 
 3.2 Fixed Events
 ----------------
@@ -125,27 +125,27 @@ Total                                                                 35
 -----------------
 
 After the fixed sequence, events of nine kinds are drawn, with 20 to 150
-sample clocks of traffic between them, until the count reaches 64. The kinds
-and the number of each drawn at seed 1 are listed below. Two kinds were not
-drawn. Both are also in the fixed part, which stops and restarts the sample
-domain by ring commands 14 times and twice stops the output domain while
-``clk_out`` runs.
+sample clocks of traffic between them, until the count reaches 64. Each kind
+is chosen by one draw from ten values, two of which select the west stop with
+``clk_sample`` running. That kind is drawn with a probability of 0.2 and each
+of the other eight with 0.1. The kinds and the number of each drawn at seed 1
+are listed below. Every kind was drawn at least once.
 
 ====================================================  ========  ======  ======
 Kind                                                  Domain    Drawn   Events
 ====================================================  ========  ======  ======
-West stop with ``clk_sample`` running, 1 to 40        sample    5       5
+West stop with ``clk_sample`` running, 1 to 40        sample    6       6
 clocks
-West stop with ``clk_sample`` halted                  sample    1       1
-West stop with runt pulses on ``clk_sample``          sample    1       1
-Ring stop and restart with a new setting              sample    0       0
-Ring output stop with ``clk_out`` running             output    0       0
+West stop with ``clk_sample`` halted                  sample    2       2
+West stop with runt pulses on ``clk_sample``          sample    4       4
+Ring stop and restart with a new setting              sample    2       2
+Ring output stop with ``clk_out`` running             output    5       5
 Ring output stop with ``clk_out`` halted              output    2       2
-Ring stop with a lost frame                           ring      1       1
-Ring stop with runt pulses on ``clk_ring``            ring      5       5
-West stop and ring stop together, both clocks         both      7       14
+Ring stop with a lost frame                           ring      3       3
+Ring stop with runt pulses on ``clk_ring``            ring      3       3
+West stop and ring stop together, both clocks         both      1       2
 halted
-Total                                                           22      29
+Total                                                           28      29
 ====================================================  ========  ======  ======
 
 3.4 Events by Domain
@@ -158,10 +158,10 @@ each of ``rst_sample_n``, ``rst_out_n`` and ``rst_ring_n``.
 =======  ===============================  =====  ======  =====
 Domain   Requested by                     Fixed  Random  Total
 =======  ===============================  =====  ======  =====
-sample   west port (``smp_stop_req``)     15     14      29
-sample   ring command                     14     0       14
-output   ring command                     4      2       6
-ring     north port (``ring_stop_req``)   2      13      15
+sample   west port (``smp_stop_req``)     15     13      28
+sample   ring command                     14     2       16
+output   ring command                     4      7       11
+ring     north port (``ring_stop_req``)   2      7       9
 Total                                     35     29      64
 =======  ===============================  =====  ======  =====
 
@@ -170,40 +170,51 @@ Total                                     35     29      64
 
 The run's results are listed below. Clocks are sample clocks, delivered
 counts the words that reached the east port, and gaps counts the words that
-the testbench accepted as missing. The gate-level runs are part of the
-sign-off run of R9 (commit 80a0ccc) and simulate the netlists with cells
-without delay, from three random starts and from all ones. Each covers the
-same 64 events as the RTL run, none fewer.
+the testbench accepted as missing. The first row is a run of ``signoff run
+signoff/tonopah_src.toml --only lock,design,bench`` on the RTL of commit
+b05f08c, with the event kind drawn once as described in section 3.3. The
+other rows were made before that change, with the repeated draw of section 5,
+and so cover a different sequence of random events. They are the sign-off run
+of R9 (commit 80a0ccc), whose gate-level runs simulate the netlists with cells
+without delay from three random starts and from all ones, and a rerun of
+``signoff run signoff/tonopah_src.toml --only design,bench`` on the RTL of the
+same commit. Each gate-level run covered the same 64 events as its RTL run,
+none fewer.
 
-=============================  ======  ======  =======  ========  =========  =====  ======
-Design                         Starts  Events  Clocks   Segments  Delivered  Gaps   Result
-=============================  ======  ======  =======  ========  =========  =====  ======
-RTL, R9 sign-off               1       64      31,375   36        4,491      695    pass
-RTL, ``--only design,bench``   1       64      31,375   36        4,491      695    pass
-Synthesized netlist, R9        4       64      31,375   36        4,491      695    pass
-Final netlist, R9              4       64      31,375   36        4,491      695    pass
-=============================  ======  ======  =======  ========  =========  =====  ======
+=============================  ========  ======  ======  =======  ========  =========  =====  ======
+Design                         Draw      Starts  Events  Clocks   Segments  Delivered  Gaps   Result
+=============================  ========  ======  ======  =======  ========  =========  =====  ======
+RTL, b05f08c                   single    1       64      40,421   37        4,314      1,080  pass
+RTL, R9 sign-off               repeated  1       64      31,375   36        4,491      695    pass
+RTL, ``--only design,bench``   repeated  1       64      31,375   36        4,491      695    pass
+Synthesized netlist, R9        repeated  4       64      31,375   36        4,491      695    pass
+Final netlist, R9              repeated  4       64      31,375   36        4,491      695    pass
+=============================  ========  ======  ======  =======  ========  =========  =====  ======
 
-Each gate-level start gave the same figures. The second RTL row is a rerun
-of ``signoff run signoff/tonopah_src.toml --only design,bench`` on the RTL
-of commit 80a0ccc. The 695 words in gaps are the words that the flush table
-allows to be lost: partly filled words at sample stops and resets, words
-dropped and counted while the output domain was stopped, and unread FIFO
-words at resets. Each was accepted only inside its window.
+Each gate-level start gave the same figures. The words in gaps are the words
+that the flush table allows to be lost: partly filled words at sample stops
+and resets, words dropped and counted while the output domain was stopped,
+and unread FIFO words at resets. Each was accepted only inside its window.
+The single draw gives 11 output stops where the repeated draw gave 6, and
+the run is 9,046 sample clocks longer. The testbench with the repeated draw,
+run on the RTL of commit b05f08c, gives the figures of the R9 rows exactly,
+so the difference comes from the draw alone.
 
-The run's own lines, from the RTL run:
+The run's own lines, from the RTL run of commit b05f08c:
 
 ::
 
    test=stops seed=1 sample period 12121 ps
    ring restart window: acknowledge fell 16 clocks after the frame, 4 of 9 requests served at once
    FIGURE stop_events 64
-   FIGURE stop_cycles 31375
-   36 segments, 4491 words delivered, 695 missing in gaps, 396.3 us simulated
+   FIGURE stop_cycles 40421
+   37 segments, 4314 words delivered, 1080 missing in gaps, 505.9 us simulated
    BENCH PASS
 
-The test passes the specification's limits on RTL and on the final netlist:
-64 events against at least 40, in 31,375 sample clocks against under 50,000.
+The test passes the specification's limits on RTL with the single draw: 64
+events against at least 40, in 40,421 sample clocks against under 50,000. The
+synthesized and final netlists passed with the repeated draw in R9 and have
+not been simulated with the single draw.
 
 5 Not Covered
 =============
@@ -214,15 +225,19 @@ sign-off crossing check, not by these runs. Resets in mid-traffic outside a
 stop, and an access in the first cycle after each reset, are covered by
 ``test=resets`` and are not counted here.
 
-The testbench prints only the total of its events. The split of section 3.3
-was read from a run of the same testbench and RTL at seed 1 with a print
-added in each branch of its event choice, built outside the sign-off tool.
-That run gave the figures of section 4 exactly and is not kept.
+The testbench prints only the total of its events. The split of sections 3.3
+and 3.4 was read from a run of the same testbench and RTL at seed 1 with a
+print of each drawn kind added. That run, and the run of the testbench with
+the repeated draw in section 4, were built with Verilator outside the sign-off
+tool and are not kept. The first gave the figures of the first row of
+section 4 exactly.
 
-The testbench means its event kinds to be equally likely, but Verilator
-evaluates the case expression of the choice again for each item that it
-compares, so each comparison draws a new number. The first kind is then
-drawn with a probability of about 0.19, the next seven with 0.08 falling to
-0.04, and the last, both domains together, with about 0.39. The events are
-still random and the fixed part holds a case of each kind, but the random
-part weighs the combined west and ring stop most.
+The testbench draws the event kind into a variable and then selects on that
+variable. In the testbench of commit b05f08c and earlier, the draw stood in
+the case expression itself, which Verilator evaluates again for each item
+that it compares, so each comparison drew a new number. The first kind
+was then drawn with a probability of about 0.19 and the last, both domains
+together, with about 0.39, and at seed 1 neither the ring stop with a new
+setting nor the output stop with ``clk_out`` running was drawn. The R9 rows of
+section 4 were made with that repeated draw. No other draw in the testbench
+stands in a case or branch condition.

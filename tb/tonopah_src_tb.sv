@@ -1375,7 +1375,12 @@ module tonopah_src_tb;
   endtask
 
   task automatic random_event();
-    case (random_range(0, 9))
+    int kind;
+
+    // Draw the kind once before the case, because Verilator evaluates the
+    // case expression again for each item that it compares
+    kind = random_range(0, 9);
+    case (kind)
       0, 1:    begin west_stop(CLOCK_RUN, random_range(1, 40)); stop_events++; end
       2:       begin west_stop(CLOCK_HALT, random_range(10, 60)); stop_events++; end
       3:       begin west_stop(CLOCK_RUNT, random_range(10, 60)); stop_events++; end
