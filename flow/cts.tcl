@@ -9,33 +9,51 @@ source [file join [file dirname [info script]] load.tcl]
 # ============================================================================
 
 set clock_buffer     sky130_fd_sc_hd__clkbuf_16
+set clock_inverter   sky130_fd_sc_hd__clkinv_16
 set clock_tree_root  sky130_fd_sc_hd__clkbuf_16
-set clock_tree_cells {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_16}
+set clock_tree_cells {sky130_fd_sc_hd__clkbuf_16}
 
 # Stand-ins while the tree is built, and delay buffers after it. The tree
 # builder leaves alone a net that one of its own cells drives, so this cell
 # stays out of its list.
 set stand_in_cell    sky130_fd_sc_hd__clkbuf_8
 
-# Columns and rows of register groups in each domain, none where the tree
-# starts at the root gate
+# Columns of sinks in each domain, taps for each column and columns on each
+# spine inverter. A domain without columns gets the tree builder's tree.
 set clock_trunks {
-    clk_sample  8  2
-    clk_out     0  0
-    clk_ring    0  0
+    clk_sample  8  2  1
+    clk_out     0  0  0
+    clk_ring    0  0  0
 }
 
-# Branch buffers below the column taps are kept: with the taps driving the
-# leaf buffers directly, the slow corner's insertion delay rose 0.3 ns
-set collapse_branches 0
+# Longest feed segment from the clock port to a root gate at the centre (um)
+set feed_segment     750.0
 
-# Leaf clusters of the tree builder (sinks, um)
-set cluster_size     45
-set cluster_diameter 150
+# Most loads on each leaf, branch and tap of a column, and the largest
+# estimated load of pins and wire (fF). A clkbuf_16 leaf drives 90 fF with
+# 110 ps of slew at tt.
+set leaf_sinks       20
+set leaf_load        90.0
+set branch_leaves    8
+set branch_load      150.0
+set tap_branches     8
+set tap_load         300.0
 
-# Register leaves that arrive this much before a domain's latest get one
-# buffer more (ns)
-set leaf_spread      0.5
+# Clock wire capacitance of the kit's wire model on met3 (fF/um)
+set clock_wire_cap   0.215
+
+# Leaf clusters of the tree builder, where it builds (sinks, um)
+set cluster_size     20
+set cluster_diameter 90
+
+# Free-running sinks further apart than this form groups of their own (um)
+set free_distance    200.0
+
+# Columns whose sinks arrive this much before the latest column's on
+# average, and leaf nets that arrive this much before a domain's latest, get
+# one buffer more (ns)
+set spine_spread     0.15
+set leaf_spread      0.3
 
 open_stage [file join $build_dir placed.odb]
 
@@ -135,8 +153,95 @@ proc split_pins {pins axis parts} {
     return $groups
 }
 
-proc is_macro_pin {pin} {
-    [[[lindex [sta::sta_to_db_pin $pin] 0] getInst] getMaster] isBlock
+# Pins joined into one group wherever two lie within the distance
+proc nearby_groups {pins distance} {
+    set locations {}
+    set labels {}
+    foreach pin $pins {
+        lappend locations [pin_location $pin]
+        lappend labels [llength $labels]
+    }
+    set count [llength $pins]
+    for {set i 0} {$i < $count} {incr i} {
+        lassign [lindex $locations $i] x_i y_i
+        for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
+            lassign [lindex $locations $j] x_j y_j
+            set from [lindex $labels $j]
+            set to [lindex $labels $i]
+            if {$from != $to && abs($x_i - $x_j) + abs($y_i - $y_j) <= $distance} {
+                set labels [lmap label $labels {expr {$label == $from ? $to : $label}}]
+            }
+        }
+    }
+    set groups {}
+    foreach pin $pins label $labels {
+        dict lappend groups $label $pin
+    }
+    dict values $groups
+}
+
+# ============================================================================
+# Leaves and branches
+# ============================================================================
+
+# Located pins {x y pin capacitance} cut in two across their longer side,
+# again and again, into parts of nearly equal count. No part has more pins
+# than the given count, or more than the given load of pins and wire. The
+# wire is estimated as 0.8 times the root of pin count times box area, plus
+# half the box's perimeter, and the box takes in the driver where one is
+# given.
+proc bisect {located size load {driver {}}} {
+    global clock_wire_cap
+    set count [llength $located]
+    set xs [concat [lmap entry $located {lindex $entry 0}] [lindex $driver 0]]
+    set ys [concat [lmap entry $located {lindex $entry 1}] [lindex $driver 1]]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set wire [expr {0.8 * sqrt($count * $width * $height) + 0.5 * ($width + $height)}]
+    set total [expr {[tcl::mathop::+ {*}[lmap entry $located {lindex $entry 3}]] + $clock_wire_cap * $wire}]
+    if {$count == 1 || ($count <= $size && $total <= $load)} {
+        return [list [lmap entry $located {lindex $entry 2}]]
+    }
+    set parts [expr {max(2, int(ceil($count / double($size))))}]
+    set sorted [lsort -real -index [expr {$width >= $height ? 0 : 1}] $located]
+    set cut [expr {int(round($count * ($parts / 2) / double($parts)))}]
+    concat [bisect [lrange $sorted 0 [expr {$cut - 1}]] $size $load $driver] \
+        [bisect [lrange $sorted $cut end] $size $load $driver]
+}
+
+# Input capacitance of a pin at the slow corner (fF)
+proc pin_capacitance {pin} {
+    global pin_capacitances
+    set iterm [lindex [sta::sta_to_db_pin $pin] 0]
+    set key [[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]
+    if {![info exists pin_capacitances($key)]} {
+        set pin_capacitances($key) [expr {1000.0 * [get_property [lindex [get_lib_pins */$key] 0] capacitance]}]
+    }
+    return $pin_capacitances($key)
+}
+
+proc locate {pins} {
+    lmap pin $pins {concat [pin_location $pin] [list $pin [pin_capacitance $pin]]}
+}
+
+# Leaf buffers for the sinks below one tap, and branch buffers for the
+# leaves, each placed at the centroid of its loads. Returns the branch
+# buffers' input pins.
+proc branches {clock pins} {
+    global clock_buffer leaf_sinks leaf_load branch_leaves branch_load
+    set leaf_inputs {}
+    foreach leaf_pins [bisect [locate $pins] $leaf_sinks $leaf_load] {
+        set leaf [insert_buffer -buffer_cell $clock_buffer -load_pins $leaf_pins -location [pin_centroid $leaf_pins] \
+                      -buffer_name ${clock}_leaf -net_name ${clock}_leaf]
+        lappend leaf_inputs [input_pin $leaf]
+    }
+    set inputs {}
+    foreach branch_pins [bisect [locate $leaf_inputs] $branch_leaves $branch_load] {
+        set branch [insert_buffer -buffer_cell $clock_buffer -load_pins $branch_pins -location [pin_centroid $branch_pins] \
+                        -buffer_name ${clock}_branch -net_name ${clock}_branch]
+        lappend inputs [input_pin $branch]
+    }
+    return $inputs
 }
 
 # ============================================================================
@@ -152,29 +257,58 @@ proc group_driver {net pins location name} {
     list $driver [output_net $driver]
 }
 
-# The root gate moves beside the clock port, so that it sees a sharp edge,
-# and a trunk buffer beside it drives the root net to the centre of the
-# domain. The gated registers fall into columns and rows of equal count, each
-# group with a tree of its own. A tap for each column on the domain's centre
-# line drives the groups of its column, and a spine buffer at the centre for
-# each half drives the taps. The free-running sinks (controller, reset
-# synchronizer) and the SRAM clock pins form groups of their own, which are
-# balanced after the tree.
-proc build_domain {clock columns rows} {
-    global clock_buffer
+# A trunk cell (buffer or inverter) that takes over the given loads of a net.
+# insert_buffer takes no inverter, so the cell is made in the database. Its
+# output net is named apart from the instance, since a SPEF node whose net
+# shares an instance's name is read as a pin.
+proc trunk_cell {master net loads location name} {
+    set block [ord::get_db_block]
+    set db_master [[ord::get_db] findMaster $master]
+    set input [$block findNet $net]
+    set instance [odb::dbInst_create $block $db_master $name]
+    set output [odb::dbNet_create $block ${name}_out]
+    $output setSigType CLOCK
+    foreach pin $loads {
+        set iterm [lindex [sta::sta_to_db_pin $pin] 0]
+        $iterm disconnect
+        $iterm connect $output
+    }
+    foreach iterm [$instance getITerms] {
+        if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} continue
+        $iterm connect [expr {[$iterm isInputSignal] ? $input : $output}]
+    }
+    lassign $location x y
+    $instance setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+    $instance setPlacementStatus PLACED
+    list [get_cells $name] ${name}_out
+}
+
+proc input_pin {instance} {
+    get_pins -of_objects $instance -filter "direction == input"
+}
+
+# A domain with columns has its root gate at the centre of its sinks. An
+# even number of inverters feeds the gate from the clock port, one for each
+# feed segment, and the free-running sinks (controller, reset synchronizer)
+# branch off beside the gate at the end of the shared feed.
+#
+# Below the gate a root buffer for each half drives one spine inverter for
+# each column. The spine inverters stand at the centre and drive their
+# column's taps, inverters on the centre line, each of which drives the
+# branch buffers of its part of the column. The register and SRAM clock pins
+# of a column are cut into leaves and branches by load.
+#
+# A domain without columns keeps its gate beside the port, and the tree
+# builder's tree starts at the gate. The free-running sinks of every domain
+# get the builder's trees, set to the middle of the registers' arrivals
+# after the tree.
+proc build_domain {clock columns column_taps spine_columns} {
+    global clock_buffer clock_inverter feed_segment free_distance tap_branches tap_load
 
     set port [get_full_name [get_property [get_clocks $clock] sources]]
     set gate [root_gate $port]
     set gated_net [output_net $gate]
-    set registers {}
-    set macro_pins {}
-    foreach pin [input_pins $gated_net] {
-        if {[is_macro_pin $pin]} {
-            lappend macro_pins $pin
-        } else {
-            lappend registers $pin
-        }
-    }
+    set registers [input_pins $gated_net]
     set free_pins {}
     foreach pin [input_pins $port] {
         if {[get_cells -of_objects $pin] ne $gate} {
@@ -182,7 +316,7 @@ proc build_domain {clock columns rows} {
         }
     }
 
-    # Root gate at the port, inside the core
+    # Port location, inside the core
     set block [ord::get_db_block]
     set core [$block getCoreArea]
     set pin_box [[$block findBTerm $port] getBBox]
@@ -190,70 +324,93 @@ proc build_domain {clock columns rows} {
     set port_y [ord::dbu_to_microns [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
     set port_x [expr {min(max($port_x, [ord::dbu_to_microns [$core xMin]] + 10.0), [ord::dbu_to_microns [$core xMax]] - 20.0)}]
     set port_y [expr {min(max($port_y, [ord::dbu_to_microns [$core yMin]] + 10.0), [ord::dbu_to_microns [$core yMax]] - 10.0)}]
-    move_instance $gate $port_x $port_y
 
-    # Free-running leaf, driven from beside the gate
-    lassign [group_driver $port $free_pins [list $port_x $port_y] ${clock}_free] free_driver free_net
-    set tree_nets [list $free_net]
-    set balanced [list [list $free_driver $free_pins $port_x $port_y]]
+    # Without columns the gate stays at the port and the builder's tree
+    # starts at the gate
+    if {$columns == 0} {
+        move_instance $gate $port_x $port_y
+        lassign [group_driver $port $free_pins [list $port_x $port_y] ${clock}_free] free_driver free_net
+        lassign [group_driver $gated_net $registers [pin_centroid $registers] ${clock}_group] driver net
+        return [list [list $free_net $net] [list $driver] $registers \
+                    [list [list $free_driver $free_pins $port_x $port_y]] {}]
+    }
 
-    # Trunk buffer beside the gate, driving the root net to the centre
-    lassign [pin_box [concat $registers $macro_pins]] x_min y_min x_max y_max
+    # Root gate at the centre of the domain's sinks
+    lassign [pin_box $registers] x_min y_min x_max y_max
     set centre_x [expr {($x_min + $x_max) / 2.0}]
     set centre_y [expr {($y_min + $y_max) / 2.0}]
-    set feed $gated_net
-    if {$columns > 0} {
-        set trunk [insert_buffer -buffer_cell $clock_buffer -net $gated_net -location [list $port_x $port_y] \
-                       -buffer_name ${clock}_trunk -net_name ${clock}_trunk]
-        set feed [output_net $trunk]
+    move_instance $gate $centre_x $centre_y
+
+    # Feed inverters from the port to the gate
+    set distance [expr {abs($centre_x - $port_x) + abs($centre_y - $port_y)}]
+    set count [expr {2 * int(ceil($distance / $feed_segment / 2.0))}]
+    set feed_loads [input_pins $port]
+    set feed $port
+    set trunk_nets {}
+    for {set i 0} {$i < $count} {incr i} {
+        set x [expr {$port_x + ($centre_x - $port_x) * $i / $count}]
+        set y [expr {$port_y + ($centre_y - $port_y) * $i / $count}]
+        lassign [trunk_cell $clock_inverter $feed $feed_loads [list $x $y] ${clock}_feed_$i] cell feed
+        lappend trunk_nets $feed
     }
 
-    # SRAM clock pins, driven from the centre
-    if {[llength $macro_pins] > 0} {
-        lassign [group_driver $feed $macro_pins [list $centre_x $centre_y] ${clock}_banks] macro_driver macro_net
-        lappend tree_nets $macro_net
-        lappend balanced [list $macro_driver $macro_pins $centre_x $centre_y]
+    # Free-running groups beside the gate
+    set free_location [list [expr {$centre_x - 10.0}] $centre_y]
+    set tree_nets {}
+    set balanced {}
+    foreach pins [nearby_groups $free_pins $free_distance] {
+        lassign [group_driver $feed $pins $free_location ${clock}_free] free_driver free_net
+        lappend tree_nets $free_net
+        lappend balanced [concat $free_driver [list $pins] $free_location]
     }
 
-    # Without columns the builder's tree starts at the gate
-    if {$columns == 0} {
-        lassign [group_driver $feed $registers [pin_centroid $registers] ${clock}_group] driver net
-        lappend tree_nets $net
-        return [list $tree_nets [list $driver 0] $registers $balanced]
-    }
-
-    # Register groups in columns, each column with a tap on the spine
-    set trunk_nets [list $feed]
-    set spine_loads {west {} east {}}
-    set stand_ins {}
-    set group 0
-    set column 0
+    # Sinks in columns of equal count, each column in a lower and an upper
+    # part, and each part with as many taps on the centre line as its load
+    # needs. The SRAM clock pins join the register leaves around them.
+    set spine_loads {}
+    set tap 0
     foreach column_pins [split_pins $registers 0 $columns] {
-        set tap_loads {}
-        foreach group_pins [split_pins $column_pins 1 $rows] {
-            lassign [group_driver $feed $group_pins [pin_centroid $group_pins] ${clock}_group_$group] driver net
-            lappend tree_nets $net
-            lappend stand_ins $driver 1
-            lappend tap_loads [get_pins -of_objects $driver -filter "direction == input"]
-            incr group
-        }
         set tap_x [lindex [pin_centroid $column_pins] 0]
-        set tap [insert_buffer -buffer_cell $clock_buffer -net $feed -load_pins $tap_loads \
-                     -location [list $tap_x $centre_y] -buffer_name ${clock}_tap_$column -net_name ${clock}_tap_$column]
-        set side [expr {$tap_x < $centre_x ? "west" : "east"}]
-        dict lappend spine_loads $side [get_pins -of_objects $tap -filter "direction == input"]
-        lappend trunk_nets [output_net $tap]
-        incr column
+        set column_loads {}
+        foreach half_pins [split_pins $column_pins 1 $column_taps] {
+            set half_branches [locate [branches $clock $half_pins]]
+            foreach tap_loads [bisect $half_branches $tap_branches $tap_load [list $tap_x $centre_y]] {
+                lassign [trunk_cell $clock_inverter $gated_net $tap_loads [list $tap_x $centre_y] ${clock}_tap_$tap] cell net
+                lappend column_loads [input_pin $cell]
+                lappend trunk_nets $net
+                incr tap
+            }
+        }
+        lappend spine_loads [list [expr {abs($tap_x - $centre_x)}] $tap_x $column_loads $column_pins]
     }
 
-    # A spine buffer at the centre for each half, so that every tap sees the
-    # same wire from the trunk
-    dict for {side loads} $spine_loads {
+    # Spine inverters at the centre
+    set root_loads {west {} east {}}
+    set spines {}
+    foreach side {west east} {
+        set columns_out {}
+        foreach entry [lsort -real -index 0 $spine_loads] {
+            if {([lindex $entry 1] < $centre_x) == ($side eq "west")} {
+                lappend columns_out $entry
+            }
+        }
+        for {set first 0} {$first < [llength $columns_out]} {incr first $spine_columns} {
+            set entries [lrange $columns_out $first [expr {$first + $spine_columns - 1}]]
+            set loads [concat {*}[lmap entry $entries {lindex $entry 2}]]
+            set x [expr {$centre_x + ($side eq "west" ? -20.0 : 20.0)}]
+            lassign [trunk_cell $clock_inverter $gated_net $loads [list $x $centre_y] ${clock}_spine_[llength $spines]] cell net
+            dict lappend root_loads $side [input_pin $cell]
+            lappend trunk_nets $net
+            lappend spines [list $cell [concat {*}[lmap entry $entries {lindex $entry 3}]]]
+        }
+    }
+
+    # A root buffer for each half beside the gate
+    dict for {side loads} $root_loads {
         if {[llength $loads] == 0} continue
-        set spine [insert_buffer -buffer_cell $clock_buffer -net $feed -load_pins $loads \
-                       -location [list [expr {$centre_x + ($side eq "west" ? -12.0 : 12.0)}] $centre_y] \
-                       -buffer_name ${clock}_spine_$side -net_name ${clock}_spine_$side]
-        lappend trunk_nets [output_net $spine]
+        set x [expr {$centre_x + ($side eq "west" ? -5.0 : 5.0)}]
+        lassign [trunk_cell $clock_buffer $gated_net $loads [list $x $centre_y] ${clock}_root_$side] cell net
+        lappend trunk_nets $net
     }
 
     # The trunk is routed at double width and spacing
@@ -261,100 +418,82 @@ proc build_domain {clock columns rows} {
         assign_ndr -ndr clock_trunk -net $net
     }
 
-    return [list $tree_nets $stand_ins $registers $balanced]
+    return [list $tree_nets {} $registers $balanced $spines]
 }
 
-# A register group's stand-in leaves once the tree is built. Below a column
-# tap the builder's root and branch buffers go too, so that the tap drives the
-# group's leaf buffers directly when collapse_branches is set.
-proc remove_stand_in {driver with_root} {
+# A register group's stand-in leaves once the tree is built
+proc remove_stand_in {driver} {
     set instance [sta::sta_to_db_inst $driver]
     set input [[$instance findITerm A] getNet]
-    set removed [list $instance]
-    if {$with_root} {
-        set loads {}
-        foreach iterm [[[$instance findITerm X] getNet] getITerms] {
-            if {[$iterm getInst] ne $instance} {
-                lappend loads [$iterm getInst]
-            }
-        }
-        if {[llength $loads] != 1} {
-            error "cts: [$instance getName] drives [llength $loads] cells, not one root buffer"
-        }
-        lappend removed [lindex $loads 0]
-    }
-    set output [[[lindex $removed end] findITerm X] getNet]
+    set output [[$instance findITerm X] getNet]
     foreach iterm [$output getITerms] {
-        if {[$iterm getInst] ne [lindex $removed end]} {
+        if {$iterm ne [$instance findITerm X]} {
             $iterm disconnect
             $iterm connect $input
         }
     }
-    foreach cell $removed {
-        set net [[$cell findITerm X] getNet]
-        odb::dbInst_destroy $cell
-        odb::dbNet_destroy $net
-    }
-
-    # Branch buffers between the tap and the leaf buffers can go as well
-    if {$with_root && $::collapse_branches} {
-        set branch [first_branch $input]
-        while {$branch ne ""} {
-            set output [[$branch findITerm X] getNet]
-            foreach iterm [$output getITerms] {
-                if {[$iterm getInst] ne $branch} {
-                    $iterm disconnect
-                    $iterm connect $input
-                }
-            }
-            odb::dbInst_destroy $branch
-            odb::dbNet_destroy $output
-            set branch [first_branch $input]
-        }
-    }
-}
-
-proc first_branch {net} {
-    foreach iterm [$net getITerms] {
-        set name [[$iterm getInst] getName]
-        if {[$iterm isInputSignal] && [string match clkbuf_* $name] && ![string match clkbuf_leaf_* $name]} {
-            return [$iterm getInst]
-        }
-    }
-    return ""
+    odb::dbInst_destroy $instance
+    odb::dbNet_destroy $output
 }
 
 # ============================================================================
-# Early leaves
+# Early columns and leaves
 # ============================================================================
 
-# Where the builder's tree is uneven, some registers hang one stage higher
-# than the rest. Every net of register clock pins that arrives more than the
-# allowed spread before the domain's latest gets one buffer more ahead of
-# those pins.
-proc lift_early_leaves {domains} {
-    global stand_in_cell leaf_spread
+# The inner columns' spines drive shorter wires than the outer ones. A
+# column whose sinks arrive early on average gets one buffer ahead of its
+# spine inverter, in place of one on each of its leaves.
+proc lift_early_spines {domain_spines} {
+    global clock_buffer spine_spread
     estimate_parasitics -placement
-    foreach {clock registers balanced} $domains {
-        set leaves {}
-        foreach pin $registers {
-            dict lappend leaves [get_full_name [get_nets -of_objects $pin]] $pin
-        }
-        set latest [tcl::mathfunc::max {*}[arrivals $registers]]
+    foreach {clock spines} $domain_spines {
+        if {[llength $spines] == 0} continue
+        set means [lmap spine $spines {mean [arrivals [lindex $spine 1]]}]
+        set latest [tcl::mathfunc::max {*}$means]
         set lifted 0
-        dict for {net pins} $leaves {
-            if {$latest - [mean [arrivals $pins]] > $leaf_spread} {
-                insert_buffer -buffer_cell $stand_in_cell -load_pins $pins \
-                    -location [pin_centroid $pins] -buffer_name ${clock}_lift -net_name ${clock}_lift
+        foreach spine $spines spine_mean $means {
+            if {$latest - $spine_mean > $spine_spread} {
+                set input [input_pin [lindex $spine 0]]
+                insert_buffer -buffer_cell $clock_buffer -load_pins $input -location [pin_location $input] \
+                    -buffer_name ${clock}_spine_delay -net_name ${clock}_spine_delay
                 incr lifted
             }
         }
-        puts "cts: $clock [dict size $leaves] leaf nets, $lifted lifted by one buffer"
+        puts "cts: $clock [llength $spines] spines, $lifted lifted by one buffer"
+    }
+}
+
+# Leaf nets load their buffers unevenly, and an SRAM clock pin may have a
+# leaf buffer of its own. Every net
+# of register or SRAM clock pins that arrives more than the allowed spread
+# before the domain's latest gets one buffer more ahead of those pins, as
+# strong as a leaf buffer so that their slew holds. A second pass catches
+# the nets that one buffer did not lift far enough.
+proc lift_early_leaves {domains} {
+    global clock_buffer leaf_spread
+    for {set pass 1} {$pass <= 2} {incr pass} {
+        estimate_parasitics -placement
+        foreach {clock registers balanced} $domains {
+            set leaves {}
+            foreach pin $registers {
+                dict lappend leaves [get_full_name [get_nets -of_objects $pin]] $pin
+            }
+            set latest [tcl::mathfunc::max {*}[arrivals $registers]]
+            set lifted 0
+            dict for {net pins} $leaves {
+                if {$latest - [mean [arrivals $pins]] > $leaf_spread} {
+                    insert_buffer -buffer_cell $clock_buffer -load_pins $pins \
+                        -location [pin_centroid $pins] -buffer_name ${clock}_lift -net_name ${clock}_lift
+                    incr lifted
+                }
+            }
+            puts "cts: $clock pass $pass, [dict size $leaves] leaf nets, $lifted lifted by one buffer"
+        }
     }
 }
 
 # ============================================================================
-# Balance of the free-running leaf and the SRAMs
+# Balance of the free-running groups
 # ============================================================================
 
 proc arrivals {pins} {
@@ -444,18 +583,20 @@ create_ndr -name clock_trunk -width {li1:met2 *1 met3:met4 *2 met5 *1} -spacing 
 set tree_nets {}
 set stand_ins {}
 set domains {}
-foreach {clock columns rows} $clock_trunks {
-    lassign [build_domain $clock $columns $rows] nets drivers registers balanced
+set domain_spines {}
+foreach {clock columns column_taps spine_columns} $clock_trunks {
+    lassign [build_domain $clock $columns $column_taps $spine_columns] nets drivers registers balanced spines
     lappend tree_nets {*}$nets
     lappend stand_ins {*}$drivers
     lappend domains $clock $registers $balanced
+    lappend domain_spines $clock $spines
 }
 
 # Dummy loads are left out. With two corners loaded the tree builder finds no
 # master for them (CTS-0118).
 clock_tree_synthesis -clk_nets $tree_nets -root_buf $clock_tree_root -buf_list $clock_tree_cells \
     -sink_clustering_enable -sink_clustering_size $cluster_size -sink_clustering_max_diameter $cluster_diameter \
-    -repair_clock_nets -dont_use_dummy_load
+    -sink_clustering_buffer $clock_buffer -repair_clock_nets -dont_use_dummy_load
 
 # A net that the builder skipped still drives its sinks directly
 foreach net $tree_nets {
@@ -467,11 +608,20 @@ foreach net $tree_nets {
     }
 }
 
-foreach {driver with_root} $stand_ins {
-    remove_stand_in $driver $with_root
+foreach driver $stand_ins {
+    remove_stand_in $driver
+}
+
+# The stand-ins of the balanced groups stay as their drivers. Each drives
+# the wire from the trunk to its group's tree, so it takes the leaf cell.
+foreach {clock registers balanced} $domains {
+    foreach group $balanced {
+        replace_cell [lindex $group 0] $clock_buffer
+    }
 }
 
 set_propagated_clock [all_clocks]
+lift_early_spines $domain_spines
 lift_early_leaves $domains
 balance_groups $domains
 

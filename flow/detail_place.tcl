@@ -24,7 +24,7 @@ repair_tie_fanout -separation 2 [lindex [get_lib_pins */sky130_fd_sc_hd__conb_1/
 # exceeds. Each pin gets a buffer just outside the bank's halo, kept through
 # repair.
 set block [ord::get_db_block]
-set read_buffers 0
+set read_buffers {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $sram_master} continue
     set bank_box [$inst getBBox]
@@ -49,13 +49,17 @@ foreach inst [$block getInsts] {
         } else {
             set y [expr {$bank_top + $bank_halo + 1.5}]
         }
-        set buffer [insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -load_pins $loads -location [list $x $y] \
-                        -buffer_name read_buffer -net_name read_buffer]
-        set_dont_touch $buffer
-        incr read_buffers
+        lappend read_buffers [insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -load_pins $loads -location [list $x $y] \
+                                  -buffer_name read_buffer -net_name read_buffer]
     }
 }
-puts "detail_place: $read_buffers SRAM read buffers"
+
+# Supply pins are joined before dont_touch, which global_connect skips
+global_connect
+foreach buffer $read_buffers {
+    set_dont_touch $buffer
+}
+puts "detail_place: [llength $read_buffers] SRAM read buffers"
 
 # ============================================================================
 # Electrical repair

@@ -19,15 +19,14 @@ rename_cell_named_nets eco
 # Extraction rewrites the routed wires and drops the router's patches, after
 # which the detailed router stops on non-orthogonal segments (DRT-1010). The
 # routed database is therefore extracted in a session of its own.
-set spef [file join $build_dir eco_before.spef]
+# Each corner takes the kit's rules, as at sign-off.
+set spef_prefix [file join $build_dir eco_before]
 if {$::env(ECO_PHASE) eq "extract"} {
-    extract_parasitics -ext_model_file $kit_platform/rcx_patterns.rules
-    write_spef $spef
+    extract_corners $spef_prefix
     exit
 }
 
-read_spef -corner slow $spef
-read_spef -corner fast $spef
+read_corner_spefs $spef_prefix
 report_stage_timing eco_before
 
 # Cells and connections ahead of the repair
@@ -58,9 +57,12 @@ foreach net [$block getNets] {
 # routed and extracted again, so the margins are not zero.
 set eco_setup_margin 0.02
 set eco_hold_margin  0.03
+set eco_slew_margin  20
+set eco_cap_margin   10
 
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 global_route -start_incremental
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal
 repair_timing -hold -hold_margin $eco_hold_margin
 
@@ -125,10 +127,7 @@ if {![design_is_routed]} {
 
 save_stage eco
 
-set spef [file join $build_dir eco.spef]
-extract_parasitics -ext_model_file $kit_platform/rcx_patterns.rules
-write_spef $spef
-read_spef -corner slow $spef
-read_spef -corner fast $spef
+extract_corners [file join $build_dir eco]
+read_corner_spefs [file join $build_dir eco]
 report_stage_timing eco
 report_design_area

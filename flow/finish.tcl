@@ -37,23 +37,8 @@ write_sdc [file join $final_dir 6_final.sdc]
 
 set_propagated_clock [all_clocks]
 
-# Each corner is extracted with the kit's own rules, maximum at ss and minimum
-# at ff, and with via resistances, which the technology LEF leaves out. The
-# platform's nominal rules read R9's worst setup path 0.27 ns short of sign-off.
-foreach {layer ohms} $cut_resistance {
-    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-}
-set rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
-foreach {corner rules} {slow max fast min} {
-    set spef [file join $final_dir 6_final_$corner.spef]
-    extract_parasitics -ext_model_file $rules_dir/rules.openrcx.sky130A.$rules.calibre
-    write_spef $spef
-}
-
-# Extraction annotates nothing until its SPEF is read back
-foreach corner {slow fast} {
-    read_spef -corner $corner [file join $final_dir 6_final_$corner.spef]
-}
+extract_corners [file join $final_dir 6_final]
+read_corner_spefs [file join $final_dir 6_final]
 report_stage_timing final
 report_design_area
 

@@ -24,21 +24,32 @@ foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# A few gcells along the lower banks' read-data edge stay over capacity on
-# met2 after 100 rounds. The route goes on with its overflow reported, and the
-# detailed router is left to clear it.
+# A few gcells along the lower banks' read-data edge can stay over capacity
+# on met2. The route goes on with its overflow reported, and the detailed
+# router is left to clear it.
 global_route -congestion_iterations 30 -allow_congestion -verbose \
     -congestion_report_file [file join $build_dir grt_congestion.rpt]
 
 # ============================================================================
-# Repair on global-route parasitics
+# Electrical repair
 # ============================================================================
 
+# The port budgets' reference registers are chosen again on the routed
+# parasitics, as sign-off chooses them
 estimate_parasitics -global_routing
-repair_design
+read_constraints
+
+# Data nets are repaired to a slew and a load inside their limits. At the
+# limits themselves, weak repair buffers drove 150 to 260 fF with edges of
+# 1.0 to 1.3 ns on the slowest paths.
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion
+
+# ============================================================================
+# Timing repair, functional mode
+# ============================================================================
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin
@@ -47,9 +58,50 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion
 
-# Antennas are repaired after detailed routing. Here the diodes of a trial on
-# the R5 placement cost 2 ns of setup, and every incremental route over the
-# congested gcells took minutes.
+# ============================================================================
+# Hold repair, scan shift
+# ============================================================================
+
+# In shift the west and test inputs have no minimum input delay, so their
+# paths get hold repair under the shift constraints, at both corners
+estimate_parasitics -global_routing
+read_sdc [file join $project_root constraints tonopah_src_shift.sdc]
+repair_timing -hold -hold_margin $hold_margin
+report_stage_timing grt_shift
+
+# The functional file leaves the test pins free, so their case analysis is
+# removed before it is read again
+unset_case_analysis [get_ports {test_mode scan_en}]
+read_constraints
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion
+
+# ============================================================================
+# Electrical repair after timing repair
+# ============================================================================
+
+# Timing repair removes and resizes buffers, and the incremental routes detour
+# in the bank channels. On the R9 placement, 19 SRAM read nets and a Farrow
+# buffer ended over their load limits after the first repair, so the repair
+# runs again once timing is repaired.
+estimate_parasitics -global_routing
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion
+
+# ============================================================================
+# Antennas
+# ============================================================================
+
+# Jumpers and diodes go in on the global route, with a margin on the ratio,
+# so that the detailed router starts with them in place. The reroutes of this
+# repair cross the congested gcells at the banks, so congestion is allowed
+# there as in every incremental route.
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin $antenna_ratio_margin -allow_congestion
+check_placement -verbose
+check_antennas -report_file [file join $build_dir grt_antennas.rpt]
 
 # ============================================================================
 # Reports
@@ -57,5 +109,7 @@ global_route -end_incremental -allow_congestion
 
 estimate_parasitics -global_routing
 report_stage_timing grt
+report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 4 \
+    > [file join $build_dir grt_electrical.rpt]
 report_design_area
 save_stage grt

@@ -89,3 +89,26 @@ proc report_stage_timing {stage} {
     report_checks -path_delay min -scenes fast -group_path_count 3 -format full_clock_expanded \
         >> [file join $build_dir ${stage}_paths.rpt]
 }
+
+# Each corner is extracted with the kit's own rules, maximum at ss and minimum
+# at ff, and with via resistances, which the technology LEF leaves out. The
+# platform's nominal rules read R9's worst setup path 0.27 ns short of
+# sign-off. Writes PREFIX_slow.spef and PREFIX_fast.spef.
+proc extract_corners {prefix} {
+    global cut_resistance
+    foreach {layer ohms} $cut_resistance {
+        [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+    }
+    set rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+    foreach {corner rules} {slow max fast min} {
+        extract_parasitics -ext_model_file $rules_dir/rules.openrcx.sky130A.$rules.calibre
+        write_spef ${prefix}_$corner.spef
+    }
+}
+
+# Extraction annotates nothing until its SPEF is read back
+proc read_corner_spefs {prefix} {
+    foreach corner {slow fast} {
+        read_spef -corner $corner ${prefix}_$corner.spef
+    }
+}

@@ -96,6 +96,10 @@ set utilization_max 60.0
 set repair_slew_margin 50
 set repair_cap_margin  20
 
+# Antenna repair at global route aims each net this far (%) below the ratio
+# limit, so that the detailed route's own detours stay under it
+set antenna_ratio_margin 30
+
 # Timing repair margins after the tree, at both corners (ns)
 set setup_margin 0.05
 set hold_margin  0.10
