@@ -42,9 +42,11 @@ set tap_load         300.0
 # Clock wire capacitance of the kit's wire model on met3 (fF/um)
 set clock_wire_cap   0.215
 
-# Leaf clusters of the tree builder, where it builds (sinks, um)
+# Leaf clusters of the tree builder, where it builds (sinks, um). Twenty
+# sinks spread over a 90 um box load a leaf with about 140 fF and 154 ps of
+# slew at tt, so the diameter is held to 60 um.
 set cluster_size     20
-set cluster_diameter 90
+set cluster_diameter 60
 
 # Free-running sinks further apart than this form groups of their own (um)
 set free_distance    200.0

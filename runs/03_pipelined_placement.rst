@@ -2,9 +2,9 @@
 .. 03_pipelined_placement.rst  Placement of the pipelined RTL
 .. ----------------------------------------------------------------------------
 
-=================================
+==================================
 R5: Placement of the Pipelined RTL
-=================================
+==================================
 
 1 Change
 ========
@@ -24,18 +24,18 @@ The flow and its settings are those of R4: ABC's area script, the planned core
 of 2,750.34 by 1,370.88 um, timing-driven global placement, repair and
 detailed placement at ss with ideal clocks, 8 threads.
 
-==================================  ==========  ==========
-Figure                              R4          R5
-==================================  ==========  ==========
-Cells after synthesis               72,870      66,439
-Standard-cell area, synthesis       0.745 mm2   0.679 mm2
-Utilization after placement         54%         51%
-``clk_sample`` WNS (ns)             -2.496      +0.018
-``clk_sample`` TNS (ns)             -636        0
-``clk_out`` WNS (ns)                +1.58       +1.76
-``clk_ring`` WNS (ns)               +22.79      +23.47
-Placement run time                  about 45 min  about 50 min
-==================================  ==========  ==========
+=============================  ============  ============
+Figure                         R4            R5
+=============================  ============  ============
+Cells after synthesis          72,870        66,439
+Standard-cell area, synthesis  0.745 mm2     0.679 mm2
+Utilization after placement    54%           51%
+``clk_sample`` WNS (ns)        -2.496        +0.018
+``clk_sample`` TNS (ns)        -636          0
+``clk_out`` WNS (ns)           +1.58         +1.76
+``clk_ring`` WNS (ns)          +22.79        +23.47
+Placement run time             about 45 min  about 50 min
+=============================  ============  ============
 
 Setup at ss meets the 82.5 MHz period with ideal clocks, inside the 5% bound
 of the trial netlist. The layout picture is ``placed_r5.png``.

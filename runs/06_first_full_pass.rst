@@ -50,14 +50,14 @@ Repair after the tree, with the constraints read again, added 3 setup and
 
 The first three global routes failed or were stopped, and the fourth is used.
 
-=======  ===================================================  ============================
-Try      Settings                                             Result
-=======  ===================================================  ============================
+=======  ====================================================  =============================
+Try      Settings                                              Result
+=======  ====================================================  =============================
 a        pin access, met1/met2 adjusted 0.45/0.35, 100 rounds  131 gcells over, GRT-0116
 b        pin access, 0.35/0.25, 100 rounds                     not converging, stopped
 c        pin access, 0.35/0.25, 30 rounds, overflow allowed    75 over; antenna loop stopped
 d        no pin-access pass, 0.35/0.25, no antenna repair      no overflow
-=======  ===================================================  ============================
+=======  ====================================================  =============================
 
 The overflow of tries a to c lay along the top edge of the lower bank row,
 at the SRAMs' read-data pins (y = 550 to 600 um), mostly on met2:

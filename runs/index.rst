@@ -18,21 +18,22 @@ Area is standard-cell area without the six SRAMs (1.144 mm2). Sign-off rows
 take sign-off's extracted parasitics, and their cell count is sign-off's
 placed cells without fill, taps and decaps.
 
-=====  ==========  ==========  ==========  =======  =====  ========  =====  =========  ==========  ================================
-Run    Commit      Stage       WNS         TNS      Hold   Overflow  DRC    Cells      Area (mm2)  Record
-=====  ==========  ==========  ==========  =======  =====  ========  =====  =========  ==========  ================================
-R1     c22d2f6     synthesis                                                185,464    0.956       ``01_synthesis_mapping.rst``
-R2     79da559     placement   -0.264      -0.42                            189,925    0.956       ``02_trial_placement.rst``
-R3     79da559     synthesis                                                72,870     0.745       ``01_synthesis_mapping.rst``
-R4     79da559     placement   -2.496      -636                                        0.884       ``02_trial_placement.rst``
-R5     34c9e87     placement   +0.018      0                                           0.783       ``03_pipelined_placement.rst``
-R6     79da559     clock tree                                                                  ``04_trial_clock_tree.rst``
-R7     34c9e87     clock tree  +0.029      0           +0.104                                      ``05_clock_tree_stage.rst``
-R8     756ba66     placement   -0.000      0                                            0.792       ``06_first_full_pass.rst``
-R8     fee6ea1     clock tree  +0.064      0           +0.101                           0.801       ``06_first_full_pass.rst``
-R8     fee6ea1     global rt.                                   131                                ``06_first_full_pass.rst`` (try a, failed)
-R8     5d25591     global rt.  -0.077      -4.4        +0.104   0                       0.806       ``06_first_full_pass.rst`` (try d)
-R8     5d25591     detail rt.                                   0         0                    ``06_first_full_pass.rst`` (antenna repair failed)
-R9     07cb2a4     detail rt.                                        0                             ``07_routed_signoff.rst``
-R9     80a0ccc     sign-off    -0.309      -1.812   +0.079           0      67,979     0.759       ``07_routed_signoff.rst`` (no antenna repair)
-=====  ==========  ==========  ==========  =======  =====  ========  =====  =========  ==========  ================================
+===  =======  ==========  ======  ======  ======  ========  ===  =======  ==========  ==================================================
+Run  Commit   Stage       WNS     TNS     Hold    Overflow  DRC  Cells    Area (mm2)  Record
+===  =======  ==========  ======  ======  ======  ========  ===  =======  ==========  ==================================================
+R1   c22d2f6  synthesis                                          185,464  0.956       ``01_synthesis_mapping.rst``
+R2   79da559  placement   -0.264  -0.42                          189,925  0.956       ``02_trial_placement.rst``
+R3   79da559  synthesis                                          72,870   0.745       ``01_synthesis_mapping.rst``
+R4   79da559  placement   -2.496  -636                                    0.884       ``02_trial_placement.rst``
+R5   34c9e87  placement   +0.018  0                                       0.783       ``03_pipelined_placement.rst``
+R6   79da559  clock tree                                                              ``04_trial_clock_tree.rst``
+R7   34c9e87  clock tree  +0.029  0       +0.104                                      ``05_clock_tree_stage.rst``
+R8   756ba66  placement   -0.000  0                                       0.792       ``06_first_full_pass.rst``
+R8   fee6ea1  clock tree  +0.064  0       +0.101                          0.801       ``06_first_full_pass.rst``
+R8   fee6ea1  global rt.                          131                                 ``06_first_full_pass.rst`` (try a, failed)
+R8   5d25591  global rt.  -0.077  -4.4    +0.104  0                       0.806       ``06_first_full_pass.rst`` (try d)
+R8   5d25591  detail rt.                          0         0                         ``06_first_full_pass.rst`` (antenna repair failed)
+R9   07cb2a4  detail rt.                                    0                         ``07_routed_signoff.rst``
+R9   80a0ccc  sign-off    -0.309  -1.812  +0.079            0    67,979   0.759       ``07_routed_signoff.rst`` (no antenna repair)
+R9   d270381  flow extr.  -0.043                                                      ``08_correlation.rst`` (flow against sign-off)
+===  =======  ==========  ======  ======  ======  ========  ===  =======  ==========  ==================================================
