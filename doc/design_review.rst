@@ -175,3 +175,56 @@ Each is answered in the specification.
        ``smp_stop_req`` is high.
      - ``test=stops`` ring commands while the clock is stopped
      - passes on RTL
+
+3 Clock Plan Review
+===================
+
+The clock plan was revised after run R9 (specification 6.3) and read again
+against the requirements alone, with budgets recomputed from the cell library
+and the wire model. The cases below were found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 30 20 7
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - CR-1
+     - Twenty output or ring sinks spread over a 90 um box load a leaf with
+       137 fF, which gives 154 ps of clock slew at tt against 150 ps.
+     - medium
+     - Output and ring clusters are held to 60 um (108 fF and 126 ps).
+     - sign-off clock pin slew at tt
+     - CR1_STATUS
+   * - CR-2
+     - A lifted inner column can end 0.18 ns after the outer ones, and a
+       spine with three taps adds 0.05 ns, which takes the planned 3.29 ns
+       to 3.52 ns before extraction.
+     - medium
+     - None in the plan. The tree is judged by the clock report at the tree
+       stage and on the sign-off parasitics, and the lift rule stands unless
+       that report misses.
+     - ``clock-report`` at the tree stage and ``clock-report-final``
+     - CR2_STATUS
+   * - CR-3
+     - The west inputs' capture flops are clocked at up to 3.38 ns at ss
+       against a 0.6 ns minimum input delay, a hold miss of 2.7 ns.
+     - none
+     - No fault. The port budgets count from the mean clock arrival at the
+       port registers (Tonopah-SRC Interface Specification, section 1),
+       so the tree's latency is not a hold miss at the port.
+     - sign-off hold at ff in both modes
+     - CR3_STATUS
+   * - CR-4
+     - The SRAM view characterizes its clock pins only up to 40 ps of slew,
+       while the tree gives them about 110 ps at tt, so the timer
+       extrapolates.
+     - low
+     - None. Figures at the SRAM clock pins are marked as estimates, as
+       every figure on the typical-only SRAM view is.
+     - none
+     - open

@@ -29,6 +29,11 @@ set clock_trunks {
 # Longest feed segment from the clock port to a root gate at the centre (um)
 set feed_segment     750.0
 
+# Each column's spine and taps run on a line of its own, two gcells from the
+# next, since eight double-width spines on one line overflowed met3 at the
+# centre of the bank channel (um)
+set trunk_line_pitch 13.8
+
 # Most loads on each leaf, branch and tap of a column, and the largest
 # estimated load of pins and wire (fF). A clkbuf_16 leaf drives 90 fF with
 # 110 ps of slew at tt.
@@ -305,7 +310,7 @@ proc input_pin {instance} {
 # get the builder's trees, set to the middle of the registers' arrivals
 # after the tree.
 proc build_domain {clock columns column_taps spine_columns} {
-    global clock_buffer clock_inverter feed_segment free_distance tap_branches tap_load
+    global clock_buffer clock_inverter feed_segment free_distance tap_branches tap_load trunk_line_pitch
 
     set port [get_full_name [get_property [get_clocks $clock] sources]]
     set gate [root_gate $port]
@@ -367,23 +372,26 @@ proc build_domain {clock columns column_taps spine_columns} {
     }
 
     # Sinks in columns of equal count, each column in a lower and an upper
-    # part, and each part with as many taps on the centre line as its load
+    # part, and each part with as many taps on the column's line as its load
     # needs. The SRAM clock pins join the register leaves around them.
     set spine_loads {}
     set tap 0
+    set column 0
     foreach column_pins [split_pins $registers 0 $columns] {
         set tap_x [lindex [pin_centroid $column_pins] 0]
+        set line_y [expr {$centre_y + ($column - ($columns - 1) / 2.0) * $trunk_line_pitch}]
         set column_loads {}
         foreach half_pins [split_pins $column_pins 1 $column_taps] {
             set half_branches [locate [branches $clock $half_pins]]
-            foreach tap_loads [bisect $half_branches $tap_branches $tap_load [list $tap_x $centre_y]] {
-                lassign [trunk_cell $clock_inverter $gated_net $tap_loads [list $tap_x $centre_y] ${clock}_tap_$tap] cell net
+            foreach tap_loads [bisect $half_branches $tap_branches $tap_load [list $tap_x $line_y]] {
+                lassign [trunk_cell $clock_inverter $gated_net $tap_loads [list $tap_x $line_y] ${clock}_tap_$tap] cell net
                 lappend column_loads [input_pin $cell]
                 lappend trunk_nets $net
                 incr tap
             }
         }
-        lappend spine_loads [list [expr {abs($tap_x - $centre_x)}] $tap_x $column_loads $column_pins]
+        lappend spine_loads [list [expr {abs($tap_x - $centre_x)}] $tap_x $column_loads $column_pins $line_y]
+        incr column
     }
 
     # Spine inverters at the centre
@@ -400,7 +408,8 @@ proc build_domain {clock columns column_taps spine_columns} {
             set entries [lrange $columns_out $first [expr {$first + $spine_columns - 1}]]
             set loads [concat {*}[lmap entry $entries {lindex $entry 2}]]
             set x [expr {$centre_x + ($side eq "west" ? -20.0 : 20.0)}]
-            lassign [trunk_cell $clock_inverter $gated_net $loads [list $x $centre_y] ${clock}_spine_[llength $spines]] cell net
+            set y [lindex $entries 0 4]
+            lassign [trunk_cell $clock_inverter $gated_net $loads [list $x $y] ${clock}_spine_[llength $spines]] cell net
             dict lappend root_loads $side [input_pin $cell]
             lappend trunk_nets $net
             lappend spines [list $cell [concat {*}[lmap entry $entries {lindex $entry 3}]]]
@@ -595,10 +604,12 @@ foreach {clock columns column_taps spine_columns} $clock_trunks {
 }
 
 # Dummy loads are left out. With two corners loaded the tree builder finds no
-# master for them (CTS-0118).
+# master for them (CTS-0118). The builder's own rule on its root nets is left
+# off, since those nets are short and the global router spent a round on each
+# to drop it again at the crowded centre of the bank channel.
 clock_tree_synthesis -clk_nets $tree_nets -root_buf $clock_tree_root -buf_list $clock_tree_cells \
     -sink_clustering_enable -sink_clustering_size $cluster_size -sink_clustering_max_diameter $cluster_diameter \
-    -sink_clustering_buffer $clock_buffer -repair_clock_nets -dont_use_dummy_load
+    -sink_clustering_buffer $clock_buffer -repair_clock_nets -dont_use_dummy_load -apply_ndr none
 
 # A net that the builder skipped still drives its sinks directly
 foreach net $tree_nets {
