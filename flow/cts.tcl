@@ -386,7 +386,6 @@ proc build_domain {clock columns column_taps spine_columns} {
             foreach tap_loads [bisect $half_branches $tap_branches $tap_load [list $tap_x $line_y]] {
                 lassign [trunk_cell $clock_inverter $gated_net $tap_loads [list $tap_x $line_y] ${clock}_tap_$tap] cell net
                 lappend column_loads [input_pin $cell]
-                lappend trunk_nets $net
                 incr tap
             }
         }
@@ -424,7 +423,10 @@ proc build_domain {clock columns column_taps spine_columns} {
         lappend trunk_nets $net
     }
 
-    # The trunk is routed at double width and spacing
+    # Feed, root and spine nets are routed at double width and spacing. Tap
+    # nets drop across the lower banks' read-data edge, whose gcells have no
+    # spare vertical track, and with the rule the global router spent a round
+    # on each tap net to drop it there.
     foreach net $trunk_nets {
         assign_ndr -ndr clock_trunk -net $net
     }
