@@ -640,6 +640,20 @@ lift_early_spines $domain_spines
 lift_early_leaves $domains
 balance_groups $domains
 
+# Only feed, root and spine nets keep the trunk rule. A buffer inserted on a
+# trunk net passes the rule to its own net, as the delay chains beside the
+# gate show, and the global router spent a round on each such net to drop it.
+set ruled 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] eq "NULL"} continue
+    if {[regexp {_(feed|root|spine)_[^_]+_out$} [$net getName]]} {
+        incr ruled
+    } else {
+        $net setNonDefaultRule NULL
+    }
+}
+puts "cts: $ruled nets on the trunk rule"
+
 detailed_placement
 check_placement -verbose
 save_stage cts
