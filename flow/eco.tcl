@@ -9,6 +9,7 @@ source [file join [file dirname [info script]] net_names.tcl]
 set ::clock_tree_built 1
 open_stage [file join $build_dir route.odb]
 set_propagated_clock [all_clocks]
+keep_read_nets
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set block [ord::get_db_block]
 

@@ -8,6 +8,7 @@ source [file join [file dirname [info script]] load.tcl]
 set ::clock_tree_built 1
 open_stage [file join $build_dir cts_repaired.odb]
 set_propagated_clock [all_clocks]
+keep_read_nets
 
 # Padding keeps conb_1 from abutting cells beside which it breaks npc.2
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1

@@ -65,6 +65,14 @@ proc open_stage {database} {
     set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__probe*_8 */sky130_fd_sc_hd__lpflow_*}]
 }
 
+# Each SRAM read net ends on its read buffer, which stays as placed, so
+# repair must leave these nets alone (RSZ-3006 otherwise)
+proc keep_read_nets {} {
+    foreach pin [get_pins -hierarchical */u_sram/dout1*] {
+        set_dont_touch [get_nets -of_objects $pin]
+    }
+}
+
 proc save_stage {name} {
     global build_dir
     write_db [file join $build_dir $name.odb]
