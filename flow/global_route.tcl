@@ -100,6 +100,7 @@ global_route -end_incremental -allow_congestion
 # so that the detailed router starts with them in place. The reroutes of this
 # repair cross the congested gcells at the banks, so congestion is allowed
 # there as in every incremental route.
+keep_read_nets 0
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin $antenna_ratio_margin -allow_congestion
 check_placement -verbose
 check_antennas -report_file [file join $build_dir grt_antennas.rpt]

@@ -66,10 +66,15 @@ proc open_stage {database} {
 }
 
 # Each SRAM read net ends on its read buffer, which stays as placed, so
-# repair must leave these nets alone (RSZ-3006 otherwise)
-proc keep_read_nets {} {
+# repair must leave these nets alone (RSZ-3006 otherwise). Antenna repair may
+# still add a diode to them, so they are freed again before it.
+proc keep_read_nets {{keep 1}} {
     foreach pin [get_pins -hierarchical */u_sram/dout1*] {
-        set_dont_touch [get_nets -of_objects $pin]
+        if {$keep} {
+            set_dont_touch [get_nets -of_objects $pin]
+        } else {
+            unset_dont_touch [get_nets -of_objects $pin]
+        }
     }
 }
 
