@@ -5,6 +5,8 @@
 SHELL    := /bin/bash
 CONFIG   := signoff/tonopah_src.toml
 SIGNOFF_CORES := 8
+# --record renews runs/signoff.csv from the run
+SIGNOFF_FLAGS ?=
 BUILD    := build
 PYTHON   ?= python3
 export FLOW_HOME ?= /opt/orfs/flow
@@ -85,7 +87,7 @@ OWN_CHECKS := floorplan-check-final clock-report-final scan-shift latency-netlis
 # project's own checks
 signoff: gds
 	@mkdir -p $(BUILD)/signoff
-	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/tonopah_src; echo $$? > $(BUILD)/signoff/tonopah_src.rc
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/tonopah_src; echo $$? > $(BUILD)/signoff/tonopah_src.rc
 	@$(MAKE) --no-print-directory own-checks; own=$$?; \
 	[ "$$(cat $(BUILD)/signoff/tonopah_src.rc)" = 0 ] && [ $$own -eq 0 ]
 
