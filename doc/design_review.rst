@@ -199,7 +199,7 @@ and the wire model. The cases below were found.
      - medium
      - Output and ring clusters are held to 60 um (108 fF and 126 ps).
      - sign-off clock pin slew at tt
-     - CR1_STATUS
+     - no clock pin over 150 ps at tt on placement parasitics (R10 tree stage)
    * - CR-2
      - A lifted inner column can end 0.18 ns after the outer ones, and a
        spine with three taps adds 0.05 ns, which takes the planned 3.29 ns
@@ -209,7 +209,7 @@ and the wire model. The cases below were found.
        stage and on the sign-off parasitics, and the lift rule stands unless
        that report misses.
      - ``clock-report`` at the tree stage and ``clock-report-final``
-     - CR2_STATUS
+     - 3.097 ns at ss at the tree stage (R10), 0.297 ns skew
    * - CR-3
      - The west inputs' capture flops are clocked at up to 3.38 ns at ss
        against a 0.6 ns minimum input delay, a hold miss of 2.7 ns.
@@ -218,7 +218,7 @@ and the wire model. The cases below were found.
        port registers (Tonopah-SRC Interface Specification, section 1),
        so the tree's latency is not a hold miss at the port.
      - sign-off hold at ff in both modes
-     - CR3_STATUS
+     - hold +0.119 ns at ff at global route (R10)
    * - CR-4
      - The SRAM view characterizes its clock pins only up to 40 ps of slew,
        while the tree gives them about 110 ps at tt, so the timer
