@@ -71,16 +71,18 @@ and what it showed. The bench figures come from commit 95948bb.
      - Phase pipeline ahead of the data; three lane stages with one
        multiplier array each.
      - placed timing at ss within 5% of the period
-     - +0.018 ns placed (R5); -0.077 ns at global route (R8); -0.309 ns
-       at sign-off (R9), on a configuration-to-bank-address path, open
+     - +0.018 ns placed (R5); -0.309 ns at sign-off (R9), on a
+       configuration-to-bank-address path; +0.152 ns at sign-off (R10), met
    * - DR-7
      - The sample tree might not reach the east end within 3.5 ns.
      - medium
-     - East units packed against the bank array; scripted trunk from a central
-       root gate.
+     - East units packed against the bank array; scripted trunk from a root
+       gate at the domain's centre, fed from the port by repeaters
+       (specification 6.3).
      - trial clock tree at placement, insertion delay and skew script
-     - sample tree 2.951 to 3.719 ns and 0.768 ns skew at ss on the
-       sign-off parasitics (R9, estimate), over
+     - sample tree 2.951 to 3.719 ns, 0.768 ns skew at ss (R9); 2.694 to
+       3.323 ns, 0.629 ns skew at ss (R10), on the sign-off parasitics,
+       estimates; insertion met, skew over
    * - DR-8
      - The floorplan did not fit as drawn and the read address pins faced away
        from the read data.
@@ -199,7 +201,7 @@ and the wire model. The cases below were found.
      - medium
      - Output and ring clusters are held to 60 um (108 fF and 126 ps).
      - sign-off clock pin slew at tt
-     - no clock pin over 150 ps at tt on placement parasitics (R10 tree stage)
+     - 132.7 ps worst clock pin slew at tt at sign-off (R10)
    * - CR-2
      - A lifted inner column can end 0.18 ns after the outer ones, and a
        spine with three taps adds 0.05 ns, which takes the planned 3.29 ns
@@ -209,7 +211,7 @@ and the wire model. The cases below were found.
        stage and on the sign-off parasitics, and the lift rule stands unless
        that report misses.
      - ``clock-report`` at the tree stage and ``clock-report-final``
-     - 3.097 ns at ss at the tree stage (R10), 0.297 ns skew
+     - 3.097 ns, 0.297 ns skew at the tree stage; 3.323 ns, 0.629 ns skew on the sign-off parasitics (R10, estimates), skew over
    * - CR-3
      - The west inputs' capture flops are clocked at up to 3.38 ns at ss
        against a 0.6 ns minimum input delay, a hold miss of 2.7 ns.
@@ -218,7 +220,7 @@ and the wire model. The cases below were found.
        port registers (Tonopah-SRC Interface Specification, section 1),
        so the tree's latency is not a hold miss at the port.
      - sign-off hold at ff in both modes
-     - hold +0.119 ns at ff at global route (R10)
+     - hold +0.092 ns at ff in both modes at sign-off (R10)
    * - CR-4
      - The SRAM view characterizes its clock pins only up to 40 ps of slew,
        while the tree gives them about 110 ps at tt, so the timer

@@ -19,8 +19,10 @@ level, ``tonopah_src``, in sky130hd with six
 ``sky130_sram_1kbyte_1rw1r_32x256_8`` history banks, on a die of 2,863.04 by
 1,447.04 um.
 
-This note describes the hand-off of run R9, the final database and sign-off
-run of commit 80a0ccc. The block is not signed off.
+This note describes the state of run R10, the final database and sign-off
+run of commit ce87e82. The block is not signed off, and release 1.0 has not
+been made. The views of section 2 were last written from the R9 final
+database.
 
 2 Delivered Views
 =================
@@ -51,42 +53,45 @@ File                                Content
 ``release.rst``                     this note
 ==================================  ==============================================
 
-The views of this note were written from the R9 final database by
+The views of this note were written from the R9 final database (commit
+80a0ccc), not yet from R10's, by
 ``flow/handoff.tcl``, one session for each corner, and by the copy commands
 of the hand-off target. They have not been read back in a chip-level run.
 
 3 Sign-off Result
 =================
 
-The full sign-off run of R9 ended as follows:
+The full sign-off run of R10 ended as follows:
 
 ::
 
-   SIGNOFF FAIL tonopah_src (not signed off): 25 passed; failed: antenna, slack, clocks, electrical;
-   not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF FAIL tonopah_src (not signed off): 24 passed; failed: crossings, slack, clocks;
+   open: antenna, electrical; not applicable: frozen, rebuilt, levels, faults, record
 
-The targets of the specification are listed below with the R9 figures.
-Figures that rest on the SRAMs' typical-only timing view are estimates.
+Slack and clocks failed only on pending rows that had nothing left to fail,
+and crossings on two registers that the configuration did not yet list.
+All three were mended in the configuration after the run. The targets of
+the specification are listed below with the R10 figures. Figures that rest
+on the SRAMs' typical-only timing view are estimates.
 
 =================================  ==========================  ===================================  =========
-Target                             Specification               R9                                   State
+Target                             Specification               R10                                  State
 =================================  ==========================  ===================================  =========
 Throughput in and out              330 and 165 MS/s            330.006 and 165.003 MS/s             met
-Stop and restart test              40 events, < 50,000 clocks  64 events in 31,375 clocks, RTL and  met
+Stop and restart test              40 events, < 50,000 clocks  64 events in 40,421 clocks, RTL and  met
                                                                both netlists
 Wideband latency                   fixed, at most 18 clocks    12 clocks at D = 2 and 4, netlist    met
-Setup at ss with OCV               0 ns                        -0.309 ns, 9 endpoints               open
-Hold at ss and ff                  0 ns                        +0.079 ns in ``func``, -0.011 ns in  open
-                                                               ``shift`` at ff
-Recovery and removal               0 ns                        +5.466 ns at ss, +0.134 ns at ff     met
-Insertion delay                    3.5, 3.0, 3.0 ns            3.719, 1.554, 1.634 ns at ss         open
+Setup at ss with OCV               0 ns                        +0.152 ns                            met
+Hold at ss and ff                  0 ns                        +0.092 ns at ff in both modes        met
+Insertion delay                    3.5, 3.0, 3.0 ns            3.323, 1.611, 1.398 ns at ss         met
                                                                (estimate)
-Skew                               0.6 ns                      0.768, 0.154, 0.071 ns at ss         open
+Skew                               0.6 ns                      0.629, 0.136, 0.078 ns at ss         open
                                                                (estimate)
+Clock pin slew at tt               150 ps                      132.7 ps                             met
 Static IR drop                     3% a rail                   0.47% (estimate)                     met
 Routing, DRC, LVS                  clean                       clean                                met
-Antennas                           none                        797 nets                             open
-Slew and capacitance               sign-off limits             2,487 and 48 pins over at ss         open
+Antennas                           none                        8 nets                               open
+Slew and capacitance               sign-off limits             42 and 4 pins over at ss             open
 =================================  ==========================  ===================================  =========
 
 4 Known Limits
@@ -95,20 +100,16 @@ Slew and capacitance               sign-off limits             2,487 and 48 pins
 The open items are the following. Each stands in the project's pending list
 with its figure and cause.
 
-* The final database has no antenna repair. A detailed route started again on
-  the saved routed database stops on reset pins, so neither the antenna
-  repair nor the ECO stage has completed.
-* Setup misses by 0.309 ns at ss on nine paths from the sample configuration
-  registers to the read-address registers of bank 4 and to the Farrow
-  controller's tap registers.
-* Hold misses by 0.011 ns at ff in scan shift on 27 paths from ``smp_data``
-  to the west port register.
-* The sample clock's insertion delay (3.719 ns) and skew (0.768 ns) exceed
-  3.5 ns and 0.6 ns at ss, and the clock pin slew at tt exceeds the sign-off
-  limit of 150 ps (346.6 ps).
-* Three constant-zero nets in the halfband output trees, each from one tie
-  cell, give 2,296 of the 2,487 slew misses. The SRAMs' read-data nets carry
-  up to 178 fF against the macro's 27.56 fF.
+* Eight nets into SRAM ``din0`` pins break the antenna rule on met4 after
+  three rounds of repair on the routed database.
+* Three long nets, which gained antenna diodes after the last electrical
+  repair, carry 42 pins over the 1.5 ns slew limit at ss (worst 2.27 ns).
+  Two read nets of bank 1 carry 221.4 and 68.0 fF against the SRAM's
+  27.56 fF, because the global router takes them around the gcell row at the
+  banks' top edge, and two repair buffers on long nets drive more than their
+  limit (292.7 against 198.7 fF, 379.8 against 353.4 fF).
+* The sample clock's skew at ss is 0.629 ns against 0.6 ns on the sign-off
+  parasitics.
 
 The hand-off views have limits of their own:
 

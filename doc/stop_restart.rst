@@ -170,37 +170,48 @@ Total                                     35     29      64
 
 The run's results are listed below. Clocks are sample clocks, delivered
 counts the words that reached the east port, and gaps counts the words that
-the testbench accepted as missing. The first row is a run of ``signoff run
-signoff/tonopah_src.toml --only lock,design,bench`` on the RTL of commit
-b05f08c, with the event kind drawn once as described in section 3.3. The
-other rows were made before that change, with the repeated draw of section 5,
-and so cover a different sequence of random events. They are the sign-off run
-of R9 (commit 80a0ccc), whose gate-level runs simulate the netlists with cells
-without delay from three random starts and from all ones, and a rerun of
-``signoff run signoff/tonopah_src.toml --only design,bench`` on the RTL of the
-same commit. Each gate-level run covered the same 64 events as its RTL run,
-none fewer.
+the testbench accepted as missing. The R10 rows are the sign-off run of R10
+(commit ce87e82), with the event kind drawn once as described in section
+3.3. Its gate-level runs simulate the synthesized and final netlists with
+cells without delay from three random starts and from all ones. The row of
+commit b05f08c is a run of ``signoff run signoff/tonopah_src.toml --only
+lock,design,bench`` on the same RTL with the same draw. The R9 rows were made
+before the single draw, with the repeated draw of section 5, and so cover a
+different sequence of random events. They are the sign-off run of R9 (commit
+80a0ccc), with the same gate-level starts, and a rerun of ``signoff run
+signoff/tonopah_src.toml --only design,bench`` on the RTL of the same commit.
 
-=============================  ========  ======  ======  =======  ========  =========  =====  ======
-Design                         Draw      Starts  Events  Clocks   Segments  Delivered  Gaps   Result
-=============================  ========  ======  ======  =======  ========  =========  =====  ======
-RTL, b05f08c                   single    1       64      40,421   37        4,314      1,080  pass
-RTL, R9 sign-off               repeated  1       64      31,375   36        4,491      695    pass
-RTL, ``--only design,bench``   repeated  1       64      31,375   36        4,491      695    pass
-Synthesized netlist, R9        repeated  4       64      31,375   36        4,491      695    pass
-Final netlist, R9              repeated  4       64      31,375   36        4,491      695    pass
-=============================  ========  ======  ======  =======  ========  =========  =====  ======
+=================================  ========  ======  ======  =======  ========  =========  =====  ======
+Design                             Draw      Starts  Events  Clocks   Segments  Delivered  Gaps   Result
+=================================  ========  ======  ======  =======  ========  =========  =====  ======
+RTL, R10                           single    1       64      40,421   37        4,314      1,080  pass
+Synthesized netlist, R10           single    4       64      40,421   37        4,314      1,080  pass
+Final netlist, R10                 single    4       64      40,421   37        4,314      1,080  pass
+RTL, b05f08c                       single    1       64      40,421   37        4,314      1,080  pass
+RTL, R9                            repeated  1       64      31,375   36        4,491      695    pass
+RTL, R9, ``--only design,bench``   repeated  1       64      31,375   36        4,491      695    pass
+Synthesized netlist, R9            repeated  4       64      31,375   36        4,491      695    pass
+Final netlist, R9                  repeated  4       64      31,375   36        4,491      695    pass
+=================================  ========  ======  ======  =======  ========  =========  =====  ======
 
-Each gate-level start gave the same figures. The words in gaps are the words
-that the flush table allows to be lost: partly filled words at sample stops
-and resets, words dropped and counted while the output domain was stopped,
-and unread FIFO words at resets. Each was accepted only inside its window.
-The single draw gives 11 output stops where the repeated draw gave 6, and
-the run is 9,046 sample clocks longer. The testbench with the repeated draw,
-run on the RTL of commit b05f08c, gives the figures of the R9 rows exactly,
-so the difference comes from the draw alone.
+Each gate-level run of R10 covered the same 64 events in the same 40,421
+sample clocks as the RTL run, none fewer, and every start gave the same
+figures. The same held in R9, with 64 events in 31,375 clocks at every
+level. The CI run of commit 497b221, with
+``--only lock,design,bench,coverage,mutants``, also gave 64 events in
+40,421 clocks on RTL.
 
-The run's own lines, from the RTL run of commit b05f08c:
+The words in gaps are the words that the flush table allows to be lost:
+partly filled words at sample stops and resets, words dropped and counted
+while the output domain was stopped, and unread FIFO words at resets. Each
+was accepted only inside its window. The single draw gives 11 output stops
+where the repeated draw gave 6, and the run is 9,046 sample clocks longer.
+The testbench with the repeated draw, run on the RTL of commit b05f08c,
+gives the figures of the R9 rows exactly, so the difference comes from the
+draw alone.
+
+The run's own lines are the same in the RTL run and in every gate-level run
+of R10:
 
 ::
 
@@ -211,10 +222,9 @@ The run's own lines, from the RTL run of commit b05f08c:
    37 segments, 4314 words delivered, 1080 missing in gaps, 505.9 us simulated
    BENCH PASS
 
-The test passes the specification's limits on RTL with the single draw: 64
-events against at least 40, in 40,421 sample clocks against under 50,000. The
-synthesized and final netlists passed with the repeated draw in R9 and have
-not been simulated with the single draw.
+The test passes the specification's limits on RTL and on the synthesized and
+final netlists of R10: 64 events against at least 40, in 40,421 sample
+clocks against under 50,000.
 
 5 Not Covered
 =============
@@ -229,8 +239,8 @@ The testbench prints only the total of its events. The split of sections 3.3
 and 3.4 was read from a run of the same testbench and RTL at seed 1 with a
 print of each drawn kind added. That run, and the run of the testbench with
 the repeated draw in section 4, were built with Verilator outside the sign-off
-tool and are not kept. The first gave the figures of the first row of
-section 4 exactly.
+tool and are not kept. The first gave the figures of the single-draw rows
+of section 4 exactly.
 
 The testbench draws the event kind into a variable and then selects on that
 variable. In the testbench of commit b05f08c and earlier, the draw stood in

@@ -36,4 +36,10 @@ R8   5d25591  detail rt.                          0         0                   
 R9   07cb2a4  detail rt.                                    0                         ``07_routed_signoff.rst``
 R9   80a0ccc  sign-off    -0.309  -1.812  +0.079            0    67,979   0.759       ``07_routed_signoff.rst`` (no antenna repair)
 R9   d270381  flow extr.  -0.043                                                      ``08_correlation.rst`` (flow against sign-off)
+R10  4a517be  synthesis                                          64,641               ``10_closure_pass.rst``
+R10  0622607  clock tree  +0.052  0       +0.101                          0.799       ``10_closure_pass.rst``
+R10  e4eb422  global rt.  -0.005  -0.008  +0.119  75                      0.838       ``10_closure_pass.rst``
+R10  e4eb422  detail rt.                          0         0                         ``10_closure_pass.rst``
+R10  ce87e82  flow extr.  +0.152          +0.093                          0.842       ``10_closure_pass.rst`` (final, kit rules)
+R10  ce87e82  sign-off    +0.152  0       +0.092            0    78,259   0.795       ``10_closure_pass.rst`` (antenna stage, not ECO)
 ===  =======  ==========  ======  ======  ======  ========  ===  =======  ==========  ==================================================

@@ -67,15 +67,15 @@ reason = "stop and restart command requests of the four-phase handshake, held un
 [[crossing]]
 scheme = "qualified"
 from   = ["u_ring_regs.smp_command_restart", "u_ring_regs.out_command_restart"]
-to     = ["u_smp_ctrl.stop_flag", "u_out_ctrl.stop_flag", "u_smp_config.bypass", "u_smp_config.stages", "u_smp_config.step_copy"]
+to     = ["u_smp_ctrl.stop_flag", "u_out_ctrl.stop_flag", "u_smp_config.bypass", "u_smp_config.stages", "u_smp_config.cascade_on", "u_smp_config.farrow_direct", "u_smp_config.step_copy"]
 reason = "the command kind is set with the request and held until the acknowledge returns, and the target takes it only at the commit, three clocks after its synchronized request is first seen (Block Specification, section 4.2)"
 
 # Configuration
 [[crossing]]
 scheme = "qualified"
 from   = ["u_ring_regs.decim", "u_ring_regs.step"]
-to     = ["u_smp_config.bypass", "u_smp_config.stages", "u_smp_config.step_copy"]
-reason = "DECIM and STEP ignore writes while a sample command is in flight, and the sample domain copies them only at the commit of a ring restart command, while it is stopped (Block Specification, section 4.2)"
+to     = ["u_smp_config.bypass", "u_smp_config.stages", "u_smp_config.cascade_on", "u_smp_config.farrow_direct", "u_smp_config.step_copy"]
+reason = "DECIM and STEP ignore writes while a sample command is in flight, and the sample domain copies them only at the commit of a ring restart command, while it is stopped; the decoded stage count (cascade_on, farrow_direct) is loaded on the same edge as the stage count (Block Specification, sections 4.2 and 6.5)"
 
 # Acknowledges and status into the ring
 [[crossing]]
