@@ -204,7 +204,18 @@ The slack and clocks checks failed only on their pending rows, which had
 nothing left to fail and were removed. Crossings failed on the two decoded
 stage registers of section 2, which the configuration did not yet list with
 the stage count that they follow. They are now listed under the same
-entries. The figures before and after are listed below.
+entries. A rerun of the five checks on the same database (commit 3702f03)
+gave the following:
+
+::
+
+   PASS  crossings    13 of 13 items passed, 55 s
+   OPEN  antenna      0 of 1 items passed, 163 s
+   OPEN  electrical   11 of 19 items passed, 255 s
+   PASS  slack        45 of 45 items passed, 255 s
+   PASS  clocks       22 of 22 items passed, 373 s
+
+The figures before and after are listed below.
 
 ==================================  ========================  ========================
 Figure (ss unless stated)           R9                        R10
