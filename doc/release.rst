@@ -21,7 +21,7 @@ level, ``tonopah_src``, in sky130hd with six
 
 This note describes the state of run R10, the final database and sign-off
 run of commit ce87e82. The block is not signed off, and release 1.0 has not
-been made. The views of section 2 were last written from the R9 final
+been made. The views of section 2 were written from the R10 final
 database.
 
 2 Delivered Views
@@ -53,8 +53,7 @@ File                                Content
 ``release.rst``                     this note
 ==================================  ==============================================
 
-The views of this note were written from the R9 final database (commit
-80a0ccc), not yet from R10's, by
+The views of this note were written from the R10 final database by
 ``flow/handoff.tcl``, one session for each corner, and by the copy commands
 of the hand-off target. They have not been read back in a chip-level run.
 

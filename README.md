@@ -30,7 +30,9 @@ database but the clock report, in which the sample clock's skew at ss is
 0.629 ns against 0.6 ns. The stages ran from `make`, but earlier stages were
 held while later scripts changed, so `make signoff` has not yet run end to
 end from a clean checkout. The block is flat, so no flat timing across a
-hierarchy is needed. `make handoff` has not been run on the R10 database.
+hierarchy is needed. `make handoff` wrote the views from the R10 final
+database, and three arcs of its ss model were compared with sign-off
+(`doc/integration.rst` section 10.2).
 
 ## Targets and results
 
@@ -87,8 +89,8 @@ Open, each listed in `signoff/pending` with its figure:
   global router takes around the gcell row at the banks' top edge, and two
   repair buffers on long nets;
 - the sample clock's skew at ss in the clock report (0.629 ns against 0.6 ns);
-- a clean `make signoff` end to end, the hand-off views of the R10 database,
-  and release 1.0.
+- a clean `make signoff` end to end, the full comparison of the R10 timing
+  models with sign-off, and release 1.0.
 
 ## Documents
 
