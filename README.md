@@ -21,12 +21,13 @@ gate-level runs. Antenna (8 nets) and electrical (42 slew and 4 capacitance
 pins) fail and stand in `signoff/pending` with their causes. Crossings
 failed on two registers that the configuration did not yet list, and the
 slack and clocks checks only on pending rows that had nothing left to fail.
-Both were mended after the run. A rerun of those checks on the same
+All three were mended after the run. A rerun of those checks on the same
 database (`signoff run ... --only crossings,slack,clocks,antenna,electrical`,
 commit 3702f03) passed crossings (13 of 13), slack (45 of 45) and clocks
 (22 of 22), and left antenna and electrical open as listed:
-`SIGNOFF PARTIAL tonopah_src (not signed off): 3 passed; open: antenna, electrical`. Of the project's own checks, all pass on the R10 final
-database but the clock report, in which the sample clock's skew at ss is
+`SIGNOFF PARTIAL tonopah_src (not signed off): 3 passed; open: antenna, electrical`.
+Of the project's own checks, all pass on the R10 final database but the
+clock report, in which the sample clock's skew at ss is
 0.629 ns against 0.6 ns. The stages ran from `make`, but earlier stages were
 held while later scripts changed, so `make signoff` has not yet run end to
 end from a clean checkout. The block is flat, so no flat timing across a
