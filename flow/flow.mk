@@ -20,7 +20,7 @@ FLOW_SDC     := constraints/tonopah_src_func.sdc
 STAGE_TCL    := flow/settings.tcl flow/load.tcl
 CHECK_DB     ?= $(FLOW_BUILD)/placed.odb
 FINAL_DIR    := $(FLOW_BUILD)/final
-FINAL_SOURCE ?= route
+FINAL_SOURCE ?= eco
 KIT_PLATFORM := $(FLOW_HOME)/platforms/sky130hd
 SRAM_GDS     := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_1kbyte_1rw1r_32x256_8.gds
 PYTHON_EXE   ?= python3
@@ -67,7 +67,7 @@ $(FLOW_BUILD)/grt.inputs: $(FLOW_BUILD)/cts_repaired.odb flow/global_route.tcl $
 $(FLOW_BUILD)/routed.inputs: $(FLOW_BUILD)/grt.odb flow/detail_route.tcl $(STAGE_TCL) FORCE
 	$(content_stamp)
 
-$(FLOW_BUILD)/eco.inputs: $(FLOW_BUILD)/route.odb flow/eco.tcl flow/reroute.tcl flow/net_names.tcl $(STAGE_TCL) $(FLOW_SDC) FORCE
+$(FLOW_BUILD)/eco.inputs: $(FLOW_BUILD)/route.odb flow/eco.tcl flow/skew.tcl flow/reroute.tcl flow/net_names.tcl $(STAGE_TCL) $(FLOW_SDC) FORCE
 	$(content_stamp)
 
 $(FLOW_BUILD)/route.inputs: $(FLOW_BUILD)/routed.odb flow/antenna.tcl flow/reroute.tcl $(STAGE_TCL) FORCE

@@ -238,3 +238,30 @@ proc reroute {report} {
     }
     error "reroute: detailed route still stops after three attempts"
 }
+
+# ============================================================================
+# Antenna rounds
+# ============================================================================
+
+# Each round reroutes only the nets that gained a diode. The placed cells are
+# locked while the diodes are legalized, so that no routed cell moves.
+proc repair_antenna_rounds {rounds route_report} {
+    set block [ord::get_db_block]
+    set round 0
+    while {[check_antennas] && $round < $rounds} {
+        set locked {}
+        foreach inst [$block getInsts] {
+            if {[$inst getPlacementStatus] eq "PLACED"} {
+                $inst setPlacementStatus LOCKED
+                lappend locked $inst
+            }
+        }
+        repair_antennas
+        foreach inst $locked {
+            $inst setPlacementStatus PLACED
+        }
+
+        reroute $route_report
+        incr round
+    }
+}

@@ -1,0 +1,178 @@
+# ----------------------------------------------------------------------------
+# skew.tcl  Late clock sinks moved to nearby leaves
+# ----------------------------------------------------------------------------
+
+# The tree is cut into leaves by location alone, so one leaf or branch can
+# take sinks from both sides of a bank. The router then leads its wire round
+# the bank, which the tree stage's placement estimate does not see. On R10
+# one branch above bank 1 fed a leaf 424 um below it through 1.36 mm of wire,
+# and its sinks set the domain's latest arrival.
+#
+# Each flop whose clock arrives more than the skew target after the domain's
+# earliest sink is moved to the nearest leaf of its domain that arrives early
+# enough and has a spare load. Leaves and branches left without loads are
+# removed, together with the diodes on their nets. Arrivals are read at the
+# slow corner on extracted parasitics. They carry the constraints' late
+# derate on every cell and net of the tree, so the target is scaled by it.
+
+proc sink_arrivals {clock} {
+    set arrivals {}
+    foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+        lappend arrivals [list [get_property $pin arrival_max_rise] $pin]
+    }
+    lsort -real -index 0 $arrivals
+}
+
+proc db_iterm {pin} {
+    lindex [sta::sta_to_db_pin $pin] 0
+}
+
+proc iterm_location {iterm} {
+    set box [$iterm getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Driver of the net on an input term, or NULL
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+proc net_driver_of_inst {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    error "skew: [$inst getName] has no output"
+}
+
+# Removes a buffer whose output net reaches only diodes, and its diodes, then
+# the buffer that fed it where that is left without loads
+proc remove_unloaded_buffer {inst} {
+    set block [ord::get_db_block]
+    set removed {}
+    while {$inst ne "NULL"} {
+        set input NULL
+        set output NULL
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal]} {
+                set input $iterm
+            } elseif {[$iterm isOutputSignal]} {
+                set output $iterm
+            }
+        }
+        set out_net [$output getNet]
+        if {$out_net ne "NULL"} {
+            foreach load [$out_net getITerms] {
+                if {$load eq $output} continue
+                if {![string match *__diode_* [[[$load getInst] getMaster] getName]]} {
+                    return $removed
+                }
+            }
+            foreach load [$out_net getITerms] {
+                if {$load ne $output} {
+                    odb::dbInst_destroy [$load getInst]
+                }
+            }
+        }
+        set in_net [$input getNet]
+        lappend removed [$inst getName]
+        odb::dbInst_destroy $inst
+        if {$out_net ne "NULL"} {
+            odb::dbNet_destroy $out_net
+        }
+        set inst NULL
+        if {$in_net ne "NULL"} {
+            set driver [net_driver $in_net]
+            if {$driver ne "NULL" && [llength [$in_net getITerms]] == 1} {
+                set inst [$driver getInst]
+            }
+        }
+    }
+    return $removed
+}
+
+proc rehang_late_sinks {clock skew_target derate fanout_limit search_radius} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set arrivals [sink_arrivals $clock]
+    set earliest [lindex $arrivals 0 0]
+    set latest [lindex $arrivals end 0]
+    set window [expr {$earliest + $skew_target * $derate}]
+    puts [format "skew: %s sinks %d, %.3f to %.3f ns, window ends at %.3f ns" \
+              $clock [llength $arrivals] $earliest $latest $window]
+
+    # Leaves: drivers of the sinks' nets, with their latest sink and load
+    set leaf_latest [dict create]
+    set leaf_loads [dict create]
+    foreach entry $arrivals {
+        lassign $entry arrival pin
+        set net [[db_iterm $pin] getNet]
+        set driver [net_driver $net]
+        if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock]} continue
+        set name [[$driver getInst] getName]
+        dict set leaf_latest $name $arrival
+        dict set leaf_loads $name [llength [$net getITerms]]
+    }
+
+    # Leaves that can take a sink without reaching the window's end
+    set targets {}
+    dict for {name arrival} $leaf_latest {
+        if {$arrival < $window - 0.1 && [dict get $leaf_loads $name] < $fanout_limit} {
+            set output [net_driver_of_inst [$block findInst $name]]
+            lappend targets [list $name {*}[iterm_location $output]]
+        }
+    }
+
+    set moved 0
+    set left {}
+    set emptied {}
+    foreach entry [lreverse $arrivals] {
+        lassign $entry arrival pin
+        if {$arrival <= $window} break
+        set iterm [db_iterm $pin]
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            lappend left [get_full_name $pin]
+            continue
+        }
+        lassign [iterm_location $iterm] x y
+        set best {}
+        set best_distance [expr {$search_radius * $dbu}]
+        foreach target $targets {
+            lassign $target name target_x target_y
+            set distance [expr {abs($x - $target_x) + abs($y - $target_y)}]
+            if {$distance < $best_distance && [dict get $leaf_loads $name] < $fanout_limit} {
+                set best $name
+                set best_distance $distance
+            }
+        }
+        if {$best eq ""} {
+            lappend left [get_full_name $pin]
+            continue
+        }
+        set old_net [$iterm getNet]
+        set old_driver [[net_driver $old_net] getInst]
+        set new_net [[net_driver_of_inst [$block findInst $best]] getNet]
+        $iterm disconnect
+        $iterm connect $new_net
+        dict incr leaf_loads $best
+        dict set emptied [$old_driver getName] 1
+        incr moved
+        puts [format "skew: %s from %s (%.3f ns) to %s, %.0f um" [get_full_name $pin] \
+                  [$old_driver getName] $arrival $best [expr {$best_distance / double($dbu)}]]
+    }
+
+    set removed {}
+    foreach name [dict keys $emptied] {
+        lappend removed {*}[remove_unloaded_buffer [$block findInst $name]]
+    }
+    puts "skew: $clock $moved sinks moved, [llength $removed] buffers removed ($removed), [llength $left] late sinks left"
+    foreach pin $left {
+        puts "skew: $clock late sink left in place: $pin"
+    }
+}
