@@ -72,7 +72,8 @@ and what it showed. The bench figures come from commit 95948bb.
        multiplier array each.
      - placed timing at ss within 5% of the period
      - +0.018 ns placed (R5); -0.309 ns at sign-off (R9), on a
-       configuration-to-bank-address path; +0.152 ns at sign-off (R10), met
+       configuration-to-bank-address path; +0.152 ns at sign-off (R10);
+       +0.149 ns at sign-off (R11), met
    * - DR-7
      - The sample tree might not reach the east end within 3.5 ns.
      - medium
@@ -81,8 +82,8 @@ and what it showed. The bench figures come from commit 95948bb.
        (specification 6.3).
      - trial clock tree at placement, insertion delay and skew script
      - sample tree 2.951 to 3.719 ns, 0.768 ns skew at ss (R9); 2.694 to
-       3.323 ns, 0.629 ns skew at ss (R10), on the sign-off parasitics,
-       estimates; insertion met, skew over
+       3.323 ns, 0.629 ns skew at ss (R10); 2.697 to 3.238 ns, 0.541 ns
+       skew at ss (R11), on the sign-off parasitics, estimates; met
    * - DR-8
      - The floorplan did not fit as drawn and the read address pins faced away
        from the read data.
@@ -201,7 +202,7 @@ and the wire model. The cases below were found.
      - medium
      - Output and ring clusters are held to 60 um (108 fF and 126 ps).
      - sign-off clock pin slew at tt
-     - 132.7 ps worst clock pin slew at tt at sign-off (R10)
+     - 132.7 ps worst clock pin slew at tt at sign-off (R10 and R11)
    * - CR-2
      - A lifted inner column can end 0.18 ns after the outer ones, and a
        spine with three taps adds 0.05 ns, which takes the planned 3.29 ns
@@ -211,7 +212,9 @@ and the wire model. The cases below were found.
        stage and on the sign-off parasitics, and the lift rule stands unless
        that report misses.
      - ``clock-report`` at the tree stage and ``clock-report-final``
-     - 3.097 ns, 0.297 ns skew at the tree stage; 3.323 ns, 0.629 ns skew on the sign-off parasitics (R10, estimates), skew over
+     - 3.097 ns, 0.297 ns skew at the tree stage; 3.323 ns, 0.629 ns skew on
+       the sign-off parasitics (R10, estimates), skew over; 3.238 ns,
+       0.541 ns after the ECO of CR-5 (R11, estimates)
    * - CR-3
      - The west inputs' capture flops are clocked at up to 3.38 ns at ss
        against a 0.6 ns minimum input delay, a hold miss of 2.7 ns.
@@ -220,7 +223,7 @@ and the wire model. The cases below were found.
        port registers (Tonopah-SRC Interface Specification, section 1),
        so the tree's latency is not a hold miss at the port.
      - sign-off hold at ff in both modes
-     - hold +0.092 ns at ff in both modes at sign-off (R10)
+     - hold +0.092 ns at ff in both modes at sign-off (R10 and R11)
    * - CR-4
      - The SRAM view characterizes its clock pins only up to 40 ps of slew,
        while the tree gives them about 110 ps at tt, so the timer
@@ -230,3 +233,17 @@ and the wire model. The cases below were found.
        every figure on the typical-only SRAM view is.
      - none
      - open
+   * - CR-5
+     - Leaves and branches are cut from a column's sinks by location alone,
+       so one branch can feed leaves on both sides of a bank. On R10 a
+       branch above bank 1 fed a leaf 424 um below it through 1.36 mm of
+       routed wire round the bank (306 fF, 0.615 ns), and its five flops
+       set the domain's latest arrival, 0.33 ns after the tree stage's
+       estimate, which draws the net across the bank.
+     - medium
+     - The ECO stage moves every flop that arrives more than 0.55 ns after
+       the domain's earliest sink to the nearest leaf that arrives early
+       enough, and removes the leaves and branches left without loads
+       (run record R11). The tree stage still cuts by location.
+     - ``clock-report-final``
+     - 0.541 ns skew at ss on the sign-off parasitics (R11, estimate)

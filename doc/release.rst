@@ -19,9 +19,9 @@ level, ``tonopah_src``, in sky130hd with six
 ``sky130_sram_1kbyte_1rw1r_32x256_8`` history banks, on a die of 2,863.04 by
 1,447.04 um.
 
-This note describes the state of run R10, the final database and sign-off
-run of commit ce87e82. The block is not signed off, and release 1.0 has not
-been made. The views of section 2 were written from the R10 final
+This note describes release 1.0, made from run R11: the final database and
+the sign-off run of ``make signoff`` at commit e45b808, which ended with
+SIGNOFF PASS. The views of section 2 were written from the R11 final
 database.
 
 2 Delivered Views
@@ -53,62 +53,65 @@ File                                Content
 ``release.rst``                     this note
 ==================================  ==============================================
 
-The views of this note were written from the R10 final database by
+The views of this note were written from the R11 final database by
 ``flow/handoff.tcl``, one session for each corner, and by the copy commands
 of the hand-off target. They have not been read back in a chip-level run.
 
 3 Sign-off Result
 =================
 
-The full sign-off run of R10 ended as follows:
+The sign-off run of R11 ended as follows:
 
 ::
 
-   SIGNOFF FAIL tonopah_src (not signed off): 24 passed; failed: crossings, slack, clocks;
-   open: antenna, electrical; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS tonopah_src: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
-Slack and clocks failed only on pending rows that had nothing left to fail,
-and crossings on two registers that the configuration did not yet list.
-All three were mended in the configuration after the run. The targets of
-the specification are listed below with the R10 figures. Figures that rest
-on the SRAMs' typical-only timing view are estimates.
+The project's own checks on the same final database passed: floorplan and
+utilization, clock insertion and skew at every corner on the sign-off
+parasitics, scan shift through the ten chains, netlist latency, the
+four-state run and every bad-input case. The targets of the specification
+are listed below with the R11 figures. Figures that rest on the SRAMs'
+typical-only timing view are estimates.
 
 =================================  ==========================  ===================================  =========
-Target                             Specification               R10                                  State
+Target                             Specification               R11                                  State
 =================================  ==========================  ===================================  =========
 Throughput in and out              330 and 165 MS/s            330.006 and 165.003 MS/s             met
 Stop and restart test              40 events, < 50,000 clocks  64 events in 40,421 clocks, RTL and  met
                                                                both netlists
 Wideband latency                   fixed, at most 18 clocks    12 clocks at D = 2 and 4, netlist    met
-Setup at ss with OCV               0 ns                        +0.152 ns                            met
+Setup at ss with OCV               0 ns                        +0.149 ns                            met
 Hold at ss and ff                  0 ns                        +0.092 ns at ff in both modes        met
-Insertion delay                    3.5, 3.0, 3.0 ns            3.323, 1.611, 1.398 ns at ss         met
+Recovery and removal               met at both corners         +4.495 ns at ss, +0.111 ns at ff     met
+Insertion delay                    3.5, 3.0, 3.0 ns            3.238, 1.612, 1.398 ns at ss         met
                                                                (estimate)
-Skew                               0.6 ns                      0.629, 0.136, 0.078 ns at ss         open
+Skew                               0.6 ns                      0.541, 0.136, 0.078 ns at ss         met
                                                                (estimate)
 Clock pin slew at tt               150 ps                      132.7 ps                             met
 Static IR drop                     3% a rail                   0.47% (estimate)                     met
 Routing, DRC, LVS                  clean                       clean                                met
-Antennas                           none                        8 nets                               open
-Slew and capacitance               sign-off limits             42 and 4 pins over at ss             open
+Antennas                           none                        none                                 met
+Slew and capacitance               sign-off limits             none over                            met
+Outline                            at most 4,143,000 um2       4,142,933 um2                        met
 =================================  ==========================  ===================================  =========
 
 4 Known Limits
 ==============
 
-The open items are the following. Each stands in the project's pending list
-with its figure and cause.
+Nothing is open in the sign-off or in the project's own checks. The flow
+carries two weaknesses that its ECO stage corrects on the routed database
+(run record R11):
 
-* Eight nets into SRAM ``din0`` pins break the antenna rule on met4 after
-  three rounds of repair on the routed database.
-* Three long nets, which gained antenna diodes after the last electrical
-  repair, carry 42 pins over the 1.5 ns slew limit at ss (worst 2.27 ns).
-  Two read nets of bank 1 carry 221.4 and 68.0 fF against the SRAM's
-  27.56 fF, because the global router takes them around the gcell row at the
-  banks' top edge, and two repair buffers on long nets drive more than their
-  limit (292.7 against 198.7 fF, 379.8 against 353.4 fF).
-* The sample clock's skew at ss is 0.629 ns against 0.6 ns on the sign-off
-  parasitics.
+* The tree stage cuts leaves by location alone, so a branch can feed leaves
+  on both sides of a bank. The ECO moves flops that arrive late to nearby
+  leaves.
+* The global router counts about one free met4 track up from each gcell
+  column along a bank's read edge, so it can lead a read net round. The ECO
+  gives such nets direct guides.
+
+A ``make signoff`` from an empty build folder, on a fresh clone of the same
+flow scripts, gave databases identical byte for byte to R11's through the
+global route. Its result is not yet recorded in this note.
 
 The hand-off views have limits of their own:
 
@@ -120,4 +123,4 @@ The hand-off views have limits of their own:
   take each SRAM at 6 mW.
 * The constraints read the port-budget procedures of the sign-off tool's
   installation, which must be present where they are read.
-* ``make signoff`` has not run end to end from a clean checkout.
+

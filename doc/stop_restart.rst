@@ -170,9 +170,10 @@ Total                                     35     29      64
 
 The run's results are listed below. Clocks are sample clocks, delivered
 counts the words that reached the east port, and gaps counts the words that
-the testbench accepted as missing. The R10 rows are the sign-off run of R10
-(commit ce87e82), with the event kind drawn once as described in section
-3.3. Its gate-level runs simulate the synthesized and final netlists with
+the testbench accepted as missing. The R11 rows are the sign-off run of R11
+(``make signoff`` at commit e45b808), and the R10 rows that of R10 (commit
+ce87e82), both with the event kind drawn once as described in section 3.3.
+Their gate-level runs simulate the synthesized and final netlists with
 cells without delay from three random starts and from all ones. The row of
 commit b05f08c is a run of ``signoff run signoff/tonopah_src.toml --only
 lock,design,bench`` on the same RTL with the same draw. The R9 rows were made
@@ -184,6 +185,9 @@ signoff/tonopah_src.toml --only design,bench`` on the RTL of the same commit.
 =================================  ========  ======  ======  =======  ========  =========  =====  ======
 Design                             Draw      Starts  Events  Clocks   Segments  Delivered  Gaps   Result
 =================================  ========  ======  ======  =======  ========  =========  =====  ======
+RTL, R11                           single    1       64      40,421   37        4,314      1,080  pass
+Synthesized netlist, R11           single    4       64      40,421   37        4,314      1,080  pass
+Final netlist, R11                 single    4       64      40,421   37        4,314      1,080  pass
 RTL, R10                           single    1       64      40,421   37        4,314      1,080  pass
 Synthesized netlist, R10           single    4       64      40,421   37        4,314      1,080  pass
 Final netlist, R10                 single    4       64      40,421   37        4,314      1,080  pass
@@ -194,7 +198,7 @@ Synthesized netlist, R9            repeated  4       64      31,375   36        
 Final netlist, R9                  repeated  4       64      31,375   36        4,491      695    pass
 =================================  ========  ======  ======  =======  ========  =========  =====  ======
 
-Each gate-level run of R10 covered the same 64 events in the same 40,421
+Each gate-level run of R11 and R10 covered the same 64 events in the same 40,421
 sample clocks as the RTL run, none fewer, and every start gave the same
 figures. The same held in R9, with 64 events in 31,375 clocks at every
 level. The CI run of commit 497b221, with
@@ -211,7 +215,7 @@ gives the figures of the R9 rows exactly, so the difference comes from the
 draw alone.
 
 The run's own lines are the same in the RTL run and in every gate-level run
-of R10:
+of R11 and R10:
 
 ::
 
@@ -223,8 +227,8 @@ of R10:
    BENCH PASS
 
 The test passes the specification's limits on RTL and on the synthesized and
-final netlists of R10: 64 events against at least 40, in 40,421 sample
-clocks against under 50,000.
+final netlists of R11, the signed-off run: 64 events against at least 40, in
+40,421 sample clocks against under 50,000.
 
 5 Not Covered
 =============
