@@ -184,7 +184,8 @@ Each is answered in the specification.
 
 The clock plan was revised after run R9 (specification 6.3) and read again
 against the requirements alone, with budgets recomputed from the cell library
-and the wire model. The cases below were found.
+and the wire model. It was read once more after run R11 added the ECO step
+that moves late flops (CR-5 to CR-10). The cases below were found.
 
 .. list-table::
    :header-rows: 1
@@ -247,3 +248,46 @@ and the wire model. The cases below were found.
        (run record R11). The tree stage still cuts by location.
      - ``clock-report-final``
      - 0.541 ns skew at ss on the sign-off parasitics (R11, estimate)
+   * - CR-6
+     - The ECO step picks the nearest leaf that arrives early enough, which
+       at ss can be a free-running sample leaf (about 2.97 ns). A gated flop
+       moved there would keep clocking through a stop.
+     - medium
+     - A flop moves only to a leaf below the same gate or port as its own
+       leaf (``flow/skew.tcl``). The five flops moved in R11 stayed below the
+       sample gate.
+     - the ECO step run again on the R10 routed database with the rule:
+       the same five moves; gate-level stop and restart test at sign-off
+     - same moves; the clock root of each moved flop traced to
+       ``u_smp_gate`` in the R11 final database
+   * - CR-7
+     - The ECO step bounds a target leaf by its count of loads only. A leaf
+       near 90 fF that takes a flop 200 um away gains about 47 fF and would
+       reach about 154 ps of clock slew at tt.
+     - low
+     - A leaf takes at most two moved flops, each within 150 um. The
+       sign-off clock pin slew check judges the result.
+     - sign-off clock pin slew at tt
+     - 132.7 ps at tt (R11), on a flop that was not moved
+   * - CR-8
+     - Skew with the 5% derate applied (late on the latest sink, early on
+       the earliest) exceeds 0.6 ns.
+     - low
+     - Skew is defined without derate, as insertion delay is (specification
+       6.3); the derates belong to the timing checks.
+     - none
+     - specification corrected
+   * - CR-9
+     - The output and ring budget left out the port stage (0.146 ns), so
+       five levels after the gate would reach 3.06 ns, over 3.0 ns.
+     - low
+     - Text corrected to four levels. The trees need three.
+     - ``clock-report-final``
+     - 1.612 and 1.398 ns at ss (R11)
+   * - CR-10
+     - A lifted column ending 0.18 ns after a budget path at its limits
+       reaches 3.473 ns, which leaves 0.027 ns for extraction, not 0.12 ns.
+     - low
+     - Text corrected. The tree is judged on extracted parasitics.
+     - ``clock-report-final``
+     - 3.238 ns at ss (R11, estimate)

@@ -10,10 +10,14 @@
 #
 # Each flop whose clock arrives more than the skew target after the domain's
 # earliest sink is moved to the nearest leaf of its domain that arrives early
-# enough and has a spare load. Leaves and branches left without loads are
-# removed, together with the diodes on their nets. Arrivals are read at the
-# slow corner on extracted parasitics. They carry the constraints' late
-# derate on every cell and net of the tree, so the target is scaled by it.
+# enough and has a spare load. The leaf must hang below the same clock gate
+# or port as the flop's own leaf, because a gated flop on a free-running leaf
+# would keep clocking through a stop. A leaf takes at most two moved flops,
+# so that its load stays near the tree's leaf limit. Leaves and branches left
+# without loads are removed, together with the diodes on their nets.
+# Arrivals are read at the slow corner on extracted parasitics. They carry
+# the constraints' late derate on every cell and net of the tree, so the
+# target is scaled by it.
 
 proc sink_arrivals {clock} {
     set arrivals {}
@@ -49,6 +53,29 @@ proc net_driver_of_inst {inst} {
         }
     }
     error "skew: [$inst getName] has no output"
+}
+
+# First driver above a clock pin that is not a buffer or an inverter (the
+# domain's gate), or the clock port
+proc clock_root {iterm} {
+    while {1} {
+        set net [$iterm getNet]
+        set driver [net_driver $net]
+        if {$driver eq "NULL"} {
+            return "port [$net getName]"
+        }
+        set inst [$driver getInst]
+        set cell [lindex [get_lib_cells -quiet */[[$inst getMaster] getName]] 0]
+        if {$cell eq "" || !([get_property $cell is_buffer] || [get_property $cell is_inverter])} {
+            return "cell [$inst getName]"
+        }
+        set iterm NULL
+        foreach candidate [$inst getITerms] {
+            if {[$candidate isInputSignal]} {
+                set iterm $candidate
+            }
+        }
+    }
 }
 
 # Removes a buffer whose output net reaches only diodes, and its diodes, then
@@ -107,9 +134,10 @@ proc rehang_late_sinks {clock skew_target derate fanout_limit search_radius} {
     puts [format "skew: %s sinks %d, %.3f to %.3f ns, window ends at %.3f ns" \
               $clock [llength $arrivals] $earliest $latest $window]
 
-    # Leaves: drivers of the sinks' nets, with their latest sink and load
+    # Leaves: drivers of the sinks' nets, with their latest sink, load and root
     set leaf_latest [dict create]
     set leaf_loads [dict create]
+    set leaf_roots [dict create]
     foreach entry $arrivals {
         lassign $entry arrival pin
         set net [[db_iterm $pin] getNet]
@@ -118,6 +146,9 @@ proc rehang_late_sinks {clock skew_target derate fanout_limit search_radius} {
         set name [[$driver getInst] getName]
         dict set leaf_latest $name $arrival
         dict set leaf_loads $name [llength [$net getITerms]]
+        if {![dict exists $leaf_roots $name]} {
+            dict set leaf_roots $name [clock_root [db_iterm $pin]]
+        }
     }
 
     # Leaves that can take a sink without reaching the window's end
@@ -132,6 +163,7 @@ proc rehang_late_sinks {clock skew_target derate fanout_limit search_radius} {
     set moved 0
     set left {}
     set emptied {}
+    set taken [dict create]
     foreach entry [lreverse $arrivals] {
         lassign $entry arrival pin
         if {$arrival <= $window} break
@@ -141,12 +173,15 @@ proc rehang_late_sinks {clock skew_target derate fanout_limit search_radius} {
             continue
         }
         lassign [iterm_location $iterm] x y
+        set root [clock_root $iterm]
         set best {}
         set best_distance [expr {$search_radius * $dbu}]
         foreach target $targets {
             lassign $target name target_x target_y
             set distance [expr {abs($x - $target_x) + abs($y - $target_y)}]
-            if {$distance < $best_distance && [dict get $leaf_loads $name] < $fanout_limit} {
+            if {$distance < $best_distance && [dict get $leaf_loads $name] < $fanout_limit
+                && [dict get $leaf_roots $name] eq $root
+                && (![dict exists $taken $name] || [dict get $taken $name] < 2)} {
                 set best $name
                 set best_distance $distance
             }
@@ -161,6 +196,7 @@ proc rehang_late_sinks {clock skew_target derate fanout_limit search_radius} {
         $iterm disconnect
         $iterm connect $new_net
         dict incr leaf_loads $best
+        dict incr taken $best
         dict set emptied [$old_driver getName] 1
         incr moved
         puts [format "skew: %s from %s (%.3f ns) to %s, %.0f um" [get_full_name $pin] \

@@ -115,6 +115,13 @@ route ended clean after four iterations, and the stage took 6 minutes.
 A trial of the direct guides on the R10 ECO database, before they entered the
 flow, routed the two read nets in 36 um and 29 um with no violation.
 
+A review of the step after R11 (design review CR-6 and CR-7) added two rules
+to it: a flop moves only to a leaf below the same clock gate or port as its
+own leaf, and a leaf takes at most two moved flops. Run again on the R10
+routed database with R11's extracted parasitics, the step made the same five
+moves to the same leaves, and each moved flop of the R11 final database
+traces back to the sample gate.
+
 4 Sign-off
 ==========
 
