@@ -109,9 +109,9 @@ carries two weaknesses that its ECO stage corrects on the routed database
   column along a bank's read edge, so it can lead a read net round. The ECO
   gives such nets direct guides.
 
-A ``make signoff`` from an empty build folder, on a fresh clone of the same
-flow scripts, gave databases identical byte for byte to R11's through the
-global route. Its result is not yet recorded in this note.
+Run R12 repeated ``make signoff`` from an empty build folder on a fresh
+clone of commit ab700ad. Every database matched R11's byte for byte, and it
+ended with the same SIGNOFF PASS and the same recorded figures.
 
 The hand-off views have limits of their own:
 

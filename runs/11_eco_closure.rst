@@ -173,8 +173,6 @@ The tree stage and the global route were not run again, so the weaknesses
 that the ECO corrects (leaves cut across a bank, and the router's count of
 met4 tracks along the banks' read edge) stand in the flow and are corrected
 after the route on every build. R11 ran in a build folder whose earlier
-stages R10 had made from the same scripts. A second ``make
-signoff``, from an empty build folder on a fresh clone of the same scripts,
-gave the same synthesized netlist and databases identical byte for byte
-through the global route; its later stages had not finished when this
-record was written.
+stages R10 had made from the same scripts. Run R12 (run record
+R12: Sign-off from an Empty Build Folder) repeated the whole flow from an
+empty folder and matched every R11 database byte for byte.

@@ -44,4 +44,5 @@ R10  ce87e82  flow extr.  +0.152          +0.093                          0.842 
 R10  ce87e82  sign-off    +0.152  0       +0.092            0    78,259   0.795       ``10_closure_pass.rst`` (antenna stage, not ECO)
 R11  e45b808  flow extr.  +0.149          +0.093                          0.842       ``11_eco_closure.rst`` (ECO, kit rules)
 R11  e45b808  sign-off    +0.149  0       +0.092            0    78,263   0.795       ``11_eco_closure.rst``
+R12  ab700ad  sign-off    +0.149  0       +0.092            0    78,263   0.795       ``12_clean_rebuild.rst`` (empty build folder)
 ===  =======  ==========  ======  ======  ======  ========  ===  =======  ==========  ==================================================

@@ -13,22 +13,20 @@ it. The block is one flat level, `tonopah_src`, in sky130hd with six
 The block is signed off. Run R11 (`runs/11_eco_closure.rst`) took the routed
 database of R10 through the ECO stage, which closed R10's last misses, and
 `make signoff SIGNOFF_FLAGS=--record` at commit e45b808 ended with
-`SIGNOFF PASS tonopah_src: 29 passed` and wrote `runs/signoff.csv`. The
-project's own checks on the R11 final database pass: floorplan and
-utilization, clock insertion and skew at every corner, scan shift through all
-ten chains, netlist latency, the four-state run and every bad-input case. The
-RTL is frozen at commit 34c9e87, with two changes after the freeze for R9's
-reports (commit 4a517be, specification 6.5), and the outline is fixed at 45%
-utilization of the frozen design. The block is flat, so no flat timing across
-a hierarchy is needed.
+`SIGNOFF PASS tonopah_src: 29 passed`. Run R12 (`runs/12_clean_rebuild.rst`)
+repeated `make signoff SIGNOFF_FLAGS=--record` from an empty build folder on
+a fresh clone (flow of commit ab700ad). Every database matched R11's byte for
+byte, and R12 ended with the same `SIGNOFF PASS` and wrote the same
+`runs/signoff.csv`. The project's own checks pass on the final database of
+both runs: floorplan and utilization, clock insertion and skew at every
+corner, scan shift through all ten chains, netlist latency, the four-state
+run and every bad-input case. The RTL is frozen at commit 34c9e87, with two
+changes after the freeze for R9's reports (commit 4a517be, specification
+6.5), and the outline is fixed at 45% utilization of the frozen design. The
+block is flat, so no flat timing across a hierarchy is needed.
 
-R11 ran in a build folder whose stages up to the detailed route had been
-made by `make` for R10 from the same scripts. Each stage's inputs are
-hashed, so only the antenna stage, the ECO, final, GDS, sign-off and the own
-checks ran. A second `make signoff` from an empty build folder, on a fresh
-clone of the flow scripts of commit e45b808, is the check that the whole
-flow rebuilds. Its stages through global route gave databases identical
-byte for byte to those of R10 and R11. Its result is not yet recorded here.
+The figures below come from R11, and R12 gave each of them again. Release
+1.0 (tag `v1.0`) is made from this state (`doc/release.rst`).
 
 ## Targets and results
 
@@ -81,10 +79,9 @@ Closed by R10 and R11, each with its record in `runs/`:
   the diode-laden nets (ECO repair on extracted parasitics) and the two
   detoured read nets (direct route guides), all in the ECO stage.
 
-Open:
+Nothing is open in the sign-off or in the project's own checks. Known
+weaknesses:
 
-- The result of `make signoff` from an empty build folder, which is not yet
-  recorded.
 - The tree stage still cuts leaves by location alone, so a leaf can lie
   across a bank from its branch (design review CR-5); the ECO corrects the
   arrivals afterwards.
