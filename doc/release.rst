@@ -111,7 +111,15 @@ carries two weaknesses that its ECO stage corrects on the routed database
 
 Run R12 repeated ``make signoff`` from an empty build folder on a fresh
 clone of commit ab700ad. Every database matched R11's byte for byte, and it
-ended with the same SIGNOFF PASS and the same recorded figures.
+ended with the same SIGNOFF PASS and the same recorded figures. The
+release bars, ``signoff run signoff/tonopah_src.toml --release`` on the same
+final database at commit 8d4d34e, also passed, and compared its figures with
+``runs/signoff.csv``:
+
+::
+
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS tonopah_src: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 The hand-off views have limits of their own:
 

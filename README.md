@@ -25,8 +25,10 @@ changes after the freeze for R9's reports (commit 4a517be, specification
 6.5), and the outline is fixed at 45% utilization of the frozen design. The
 block is flat, so no flat timing across a hierarchy is needed.
 
-The figures below come from R11, and R12 gave each of them again. Release
-1.0 (tag `v1.0`) is made from this state (`doc/release.rst`).
+The figures below come from R11, and R12 gave each of them again. The
+release bars (`signoff run signoff/tonopah_src.toml --release`) passed on
+the same final database at commit 8d4d34e, with 30 checks. Release 1.0
+(tag `v1.0`) is made from this state (`doc/release.rst`).
 
 ## Targets and results
 
