@@ -22,7 +22,9 @@ level, ``tonopah_src``, in sky130hd with six
 This note describes release 1.0, made from run R11: the final database and
 the sign-off run of ``make signoff`` at commit e45b808, which ended with
 SIGNOFF PASS. The views of section 2 were written from the R11 final
-database.
+database. Release 1.0 is commit 3ab7caa, which carries this note, and is
+named by that commit. ``git checkout 3ab7caa`` followed by ``make signoff``
+from an empty build folder rebuilds it.
 
 2 Delivered Views
 =================

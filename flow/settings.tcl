@@ -4,6 +4,9 @@
 
 set project_root [file normalize [file join [file dirname [info script]] ..]]
 set build_dir    [file join $project_root build flow]
+if {[info exists ::env(FLOW_BUILD_DIR)]} {
+    set build_dir [file normalize $::env(FLOW_BUILD_DIR)]
+}
 set platform_dir [file join $project_root build platform]
 
 # ============================================================================

@@ -27,8 +27,9 @@ block is flat, so no flat timing across a hierarchy is needed.
 
 The figures below come from R11, and R12 gave each of them again. The
 release bars (`signoff run signoff/tonopah_src.toml --release`) passed on
-the same final database at commit 8d4d34e, with 30 checks. Release 1.0
-(tag `v1.0`) is made from this state (`doc/release.rst`).
+the same final database at commit 8d4d34e, with 30 checks. Release 1.0 is
+commit 3ab7caa (`doc/release.rst`). It is rebuilt and signed off again by
+`git checkout 3ab7caa` and `make signoff` from an empty build folder.
 
 ## Targets and results
 
