@@ -12,7 +12,7 @@ PYTHON   ?= python3
 export FLOW_HOME ?= /opt/orfs/flow
 
 .PHONY: all ci ci-model ci-function ci-flow ci-scripts floorplan-check-ci model-test vectors coeffs lint signoff \
-        own-checks floorplan-check-final clock-report-final clean
+        own-checks floorplan-check-final clock-report-final spare-check-final clean
 
 all: ci
 
@@ -81,7 +81,8 @@ include tests/tests.mk
 
 # The project's own checks on the final database. A failing check whose
 # target name keys a row of signoff/pending is reported as open.
-OWN_CHECKS := floorplan-check-final clock-report-final scan-shift latency-netlist xprop-netlist bad-inputs
+OWN_CHECKS := floorplan-check-final clock-report-final scan-shift latency-netlist xprop-netlist spare-check-final \
+              bad-inputs
 
 # Full sign-off from a clean checkout: the flow to GDS, signoff, then the
 # project's own checks
@@ -108,6 +109,9 @@ own-checks:
 
 floorplan-check-final:
 	$(MAKE) --no-print-directory floorplan-check CHECK_DB=$(FINAL_DIR)/6_final.odb
+
+spare-check-final:
+	$(MAKE) --no-print-directory spare-check CHECK_DB=$(FINAL_DIR)/6_final.odb
 
 # Parasitics are those that signoff extracted for each corner
 clock-report-final:

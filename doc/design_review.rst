@@ -242,12 +242,17 @@ that moves late flops (CR-5 to CR-10). The cases below were found.
        set the domain's latest arrival, 0.33 ns after the tree stage's
        estimate, which draws the net across the bank.
      - medium
-     - The ECO stage moves every flop that arrives more than 0.55 ns after
-       the domain's earliest sink to the nearest leaf that arrives early
-       enough, and removes the leaves and branches left without loads
-       (run record R11). The tree stage still cuts by location.
-     - ``clock-report-final``
-     - 0.541 ns skew at ss on the sign-off parasitics (R11, estimate)
+     - Release 1.0: the ECO stage moves every flop that arrives more than
+       0.55 ns after the domain's earliest sink to the nearest leaf that
+       arrives early enough (run record R11). Release 1.1: the tree stage
+       cuts leaves and branches inside zones that no bank halo crosses
+       (specification 6.3.1), and the ECO step stays as a guard.
+     - ``clock-report-final``, the tree's nets against their estimates at
+       global route
+     - 0.541 ns skew at ss on the sign-off parasitics (R11, estimate). On
+       R10's placement at global route, 0 leaf or branch nets across a halo
+       against 14, and 0.319 ns skew at ss against 0.468 ns (R13, clock
+       report with the kit's wire model)
    * - CR-6
      - The ECO step picks the nearest leaf that arrives early enough, which
        at ss can be a free-running sample leaf (about 2.97 ns). A gated flop
@@ -291,3 +296,103 @@ that moves late flops (CR-5 to CR-10). The cases below were found.
      - Text corrected. The tree is judged on extracted parasitics.
      - ``clock-report-final``
      - 3.238 ns at ss (R11, estimate)
+
+4 Spare Cell Review
+===================
+
+The spare-cell plan (specification 6.6) was read against the requirements
+alone before the spares were built into the flow. The cases below were
+found. The statuses give what the flow and its checks show so far.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 30 20 7
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - SP-1
+     - A spare flop that takes the clock net of the nearest register can
+       land on a free-running clock ahead of a domain's root gate, or in a
+       domain other than the one an ECO needs.
+     - high
+     - A spare flop joins the gated clock of the nearest register behind a
+       domain's root clock gate, never a free-running clock. An ECO that
+       needs another domain moves the clock pin in metal.
+     - spare check, clock pin on a design clock net
+     - 129 clusters on the sample clock, 3 on the output clock and 3 on the
+       ring clock at insertion. A minimum count of flops for each domain at
+       each crossing is not planned.
+   * - SP-2
+     - A spare flop used by an ECO is in no scan chain, and its reset is
+       held by a tie, not by its domain's reset.
+     - medium
+     - None in the plan. The ECO joins the reset pin to the domain reset in
+       metal, and the few flops an ECO uses stay out of the chains.
+     - none
+     - open, accepted
+   * - SP-3
+     - The reach is a straight line to a cluster's centroid, and a route
+       along the tracks to a spare can be 1.4 times as long.
+     - medium
+     - None in the plan. A cluster spans about 18 um, so every kind lies
+       within about 10 um of the centroid.
+     - spare check on the final database
+     - open, accepted
+   * - SP-4
+     - One reset flop and one set flop in a cluster give a register of four
+       bits only from about five clusters, and no delay cell is provided
+       for a hold repair.
+     - medium
+     - None in the plan. The share of 2% allows ten cells in each of the
+       135 clusters that the reach needs.
+     - none
+     - open, accepted
+   * - SP-5
+     - Which layers a metal-only change may alter is not stated.
+     - medium
+     - Stated in the specification. Layers up to and including li1 are
+       kept, and a change moves, resizes and adds no cell.
+     - none until a trial ECO
+     - specification corrected, no trial ECO run
+   * - SP-6
+     - A spare flop carries no dont_touch, so repair could resize or remove
+       it.
+     - medium
+     - None in the plan, since the tree builder stops on a dont_touch sink.
+       The spare check on the final database counts the whole mix in every
+       cluster.
+     - ``spare-check-final``
+     - added to the own checks, not yet run on a final database
+   * - SP-7
+     - The spares' unloaded outputs, constant inputs and held resets reach
+       sign-off items other than the unclocked-register check.
+     - medium
+     - The spare flops are clocked, and the whole sign-off judges the rest.
+     - ``signoff run --early`` on the placed database, then sign-off
+     - not yet run with spares
+   * - SP-8
+     - An ECO route of several hundred microns ending on a small spare gate
+       can break the antenna rule after the base layers are frozen.
+     - low
+     - None in the plan. The ECO's own antenna check judges each change.
+     - antenna check of the ECO's sign-off
+     - open, accepted
+   * - SP-9
+     - One tie output drives 23 spare pins.
+     - low
+     - None. Neither the cell library nor the constraints set a fanout
+       limit, and sign-off's slew and capacitance checks judge the net.
+     - sign-off slew and capacitance
+     - not yet run with spares
+   * - SP-10
+     - The share is counted on about 65,000 logic cells, not the 38,000 of
+       the first estimate.
+     - low
+     - The specification counts the logic cells of the global placement,
+       which is what an ECO draws on.
+     - ``spare-check`` share item
+     - 1,350 spares, 2.06% of 65,476 logic cells at insertion

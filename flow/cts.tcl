@@ -47,6 +47,11 @@ set tap_load         300.0
 # Clock wire capacitance of the kit's wire model on met3 (fF/um)
 set clock_wire_cap   0.215
 
+# A tap whose branches lie behind a bank row stands on its line this far
+# outside a halo's side, in the middle of the 40 um between two neighbouring
+# halos (um)
+set opening_offset   20.0
+
 # Leaf clusters of the tree builder, where it builds (sinks, um). Twenty
 # sinks spread over a 90 um box load a leaf with about 140 fF and 154 ps of
 # slew at tt, so the diameter is held to 60 um.
@@ -188,6 +193,113 @@ proc nearby_groups {pins distance} {
 }
 
 # ============================================================================
+# Bank halos
+# ============================================================================
+
+# Macro boxes with their halos (um). The banks block met1 to met4, so a clock
+# net that must pass one is routed round it.
+proc halo_boxes {} {
+    global bank_halo
+    set boxes {}
+    foreach instance [[ord::get_db_block] getInsts] {
+        if {![[$instance getMaster] isBlock]} continue
+        set box [$instance getBBox]
+        lappend boxes [list [expr {[ord::dbu_to_microns [$box xMin]] - $bank_halo}] \
+                           [expr {[ord::dbu_to_microns [$box yMin]] - $bank_halo}] \
+                           [expr {[ord::dbu_to_microns [$box xMax]] + $bank_halo}] \
+                           [expr {[ord::dbu_to_microns [$box yMax]] + $bank_halo}]]
+    }
+    return $boxes
+}
+
+# A point inside a halo moves out across the nearest edge. An SRAM clock pin
+# lies on its bank's edge and is reached from the channel beside it.
+proc outside_halos {x y} {
+    global halos
+    foreach box $halos {
+        lassign $box x_min y_min x_max y_max
+        if {$x <= $x_min || $x >= $x_max || $y <= $y_min || $y >= $y_max} continue
+        set nearest [lindex [lsort -real -index 0 [list \
+            [list [expr {$x - $x_min}] [expr {$x_min - 0.01}] $y] \
+            [list [expr {$x_max - $x}] [expr {$x_max + 0.01}] $y] \
+            [list [expr {$y - $y_min}] $x [expr {$y_min - 0.01}]] \
+            [list [expr {$y_max - $y}] $x [expr {$y_max + 0.01}]]]] 0]
+        return [lrange $nearest 1 2]
+    }
+    list $x $y
+}
+
+# The core is cut into bands at every halo's lower and upper edge, and each
+# band into runs between the halos that span it. Each such zone is a
+# rectangle clear of halos, so a net whose driver and loads share a zone
+# routes at its Manhattan length.
+proc zone {x y} {
+    global halos
+    lassign [outside_halos $x $y] x y
+    set band 0
+    set run 0
+    foreach box $halos {
+        lassign $box x_min y_min x_max y_max
+        incr band [expr {($y >= $y_min) + ($y >= $y_max)}]
+        if {$y > $y_min && $y < $y_max && $x >= $x_max} {
+            incr run
+        }
+    }
+    return $band/$run
+}
+
+proc zone_groups {pins} {
+    set groups {}
+    foreach pin $pins {
+        dict lappend groups [zone {*}[pin_location $pin]] $pin
+    }
+    dict values $groups
+}
+
+# A vertical wire at x between the two heights passes no halo
+proc clear_drop {x y_from y_to} {
+    global halos
+    set low [expr {min($y_from, $y_to)}]
+    set high [expr {max($y_from, $y_to)}]
+    foreach box $halos {
+        lassign $box x_min y_min x_max y_max
+        if {$x > $x_min && $x < $x_max && $y_min < $high && $y_max > $low} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# Where a tap on the line reaches a branch. The branch drops straight from
+# the line unless a bank row stands between, and otherwise from the opening
+# beside a halo nearest to it with a clear drop. Returns that opening's x, or
+# nothing for a straight drop. The nearest opening spreads the drops over
+# both sides of a bank. The 40 um between two halos holds only a few clock
+# drops, and when a column's drops were all sent through one of them, a tap
+# net was routed round the bank.
+proc tap_opening {x y line_y} {
+    global halos opening_offset
+    lassign [outside_halos $x $y] x y
+    if {[clear_drop $x $line_y $y]} {
+        return {}
+    }
+    set openings {}
+    foreach box $halos {
+        lassign $box x_min y_min x_max y_max
+        foreach opening [list [expr {$x_min - $opening_offset}] [expr {$x_max + $opening_offset}]] {
+            lappend openings [list [expr {abs($opening - $x)}] $opening]
+        }
+    }
+    foreach entry [lsort -real -index 0 $openings] {
+        set opening [lindex $entry 1]
+        if {[clear_drop $opening $line_y $y]} {
+            return $opening
+        }
+    }
+    error "cts: no clear drop from the line at $line_y um to ($x, $y)"
+}
+
+# ============================================================================
 # Leaves and branches
 # ============================================================================
 
@@ -232,21 +344,24 @@ proc locate {pins} {
 }
 
 # Leaf buffers for the sinks below one tap, and branch buffers for the
-# leaves, each placed at the centroid of its loads. Returns the branch
+# leaves, each placed at the centroid of its loads. Leaves and branches are
+# cut within one zone, so neither net passes a bank. Returns the branch
 # buffers' input pins.
 proc branches {clock pins} {
     global clock_buffer leaf_sinks leaf_load branch_leaves branch_load
-    set leaf_inputs {}
-    foreach leaf_pins [bisect [locate $pins] $leaf_sinks $leaf_load] {
-        set leaf [insert_buffer -buffer_cell $clock_buffer -load_pins $leaf_pins -location [pin_centroid $leaf_pins] \
-                      -buffer_name ${clock}_leaf -net_name ${clock}_leaf]
-        lappend leaf_inputs [input_pin $leaf]
-    }
     set inputs {}
-    foreach branch_pins [bisect [locate $leaf_inputs] $branch_leaves $branch_load] {
-        set branch [insert_buffer -buffer_cell $clock_buffer -load_pins $branch_pins -location [pin_centroid $branch_pins] \
-                        -buffer_name ${clock}_branch -net_name ${clock}_branch]
-        lappend inputs [input_pin $branch]
+    foreach zone_pins [zone_groups $pins] {
+        set leaf_inputs {}
+        foreach leaf_pins [bisect [locate $zone_pins] $leaf_sinks $leaf_load] {
+            set leaf [insert_buffer -buffer_cell $clock_buffer -load_pins $leaf_pins -location [pin_centroid $leaf_pins] \
+                          -buffer_name ${clock}_leaf -net_name ${clock}_leaf]
+            lappend leaf_inputs [input_pin $leaf]
+        }
+        foreach branch_pins [bisect [locate $leaf_inputs] $branch_leaves $branch_load] {
+            set branch [insert_buffer -buffer_cell $clock_buffer -load_pins $branch_pins -location [pin_centroid $branch_pins] \
+                            -buffer_name ${clock}_branch -net_name ${clock}_branch]
+            lappend inputs [input_pin $branch]
+        }
     }
     return $inputs
 }
@@ -374,6 +489,8 @@ proc build_domain {clock columns column_taps spine_columns} {
     # Sinks in columns of equal count, each column in a lower and an upper
     # part, and each part with as many taps on the column's line as its load
     # needs. The SRAM clock pins join the register leaves around them.
+    # Branches behind a bank row get taps of their own at the opening beside
+    # the bank, so that the tap net drops through it at its Manhattan length.
     set spine_loads {}
     set tap 0
     set column 0
@@ -382,11 +499,21 @@ proc build_domain {clock columns column_taps spine_columns} {
         set line_y [expr {$centre_y + ($column - ($columns - 1) / 2.0) * $trunk_line_pitch}]
         set column_loads {}
         foreach half_pins [split_pins $column_pins 1 $column_taps] {
-            set half_branches [locate [branches $clock $half_pins]]
-            foreach tap_loads [bisect $half_branches $tap_branches $tap_load [list $tap_x $line_y]] {
-                lassign [trunk_cell $clock_inverter $gated_net $tap_loads [list $tap_x $line_y] ${clock}_tap_$tap] cell net
-                lappend column_loads [input_pin $cell]
-                incr tap
+            set openings [dict create $tap_x {}]
+            foreach branch [locate [branches $clock $half_pins]] {
+                set opening [tap_opening {*}[lrange $branch 0 1] $line_y]
+                if {$opening eq ""} {
+                    set opening $tap_x
+                }
+                dict lappend openings $opening $branch
+            }
+            dict for {x opening_branches} $openings {
+                if {[llength $opening_branches] == 0} continue
+                foreach tap_loads [bisect $opening_branches $tap_branches $tap_load [list $x $line_y]] {
+                    lassign [trunk_cell $clock_inverter $gated_net $tap_loads [list $x $line_y] ${clock}_tap_$tap] cell net
+                    lappend column_loads [input_pin $cell]
+                    incr tap
+                }
             }
         }
         lappend spine_loads [list [expr {abs($tap_x - $centre_x)}] $tap_x $column_loads $column_pins $line_y]
@@ -590,6 +717,9 @@ proc balance_groups {domains} {
 # ============================================================================
 # Trees
 # ============================================================================
+
+# Bank halos for the zones and openings
+set halos [halo_boxes]
 
 create_ndr -name clock_trunk -width {li1:met2 *1 met3:met4 *2 met5 *1} -spacing {met3:met4 *2}
 

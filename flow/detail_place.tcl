@@ -4,7 +4,7 @@
 
 source [file join [file dirname [info script]] load.tcl]
 
-open_stage [file join $build_dir global.odb]
+open_stage [file join $build_dir spares.odb]
 # Padding keeps conb_1 from abutting cells beside which it breaks npc.2
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 

@@ -55,7 +55,10 @@ $(FLOW_BUILD)/pdn.inputs: $(FLOW_BUILD)/floorplan.odb flow/pdn.tcl $(STAGE_TCL) 
 $(FLOW_BUILD)/global.inputs: $(FLOW_BUILD)/pdn.odb flow/global_place.tcl flow/scan.tcl $(STAGE_TCL) $(FLOW_SDC) FORCE
 	$(content_stamp)
 
-$(FLOW_BUILD)/placed.inputs: $(FLOW_BUILD)/global.odb flow/detail_place.tcl $(STAGE_TCL) $(FLOW_SDC) FORCE
+$(FLOW_BUILD)/spares.inputs: $(FLOW_BUILD)/global.odb flow/spares.tcl $(STAGE_TCL) FORCE
+	$(content_stamp)
+
+$(FLOW_BUILD)/placed.inputs: $(FLOW_BUILD)/spares.odb flow/detail_place.tcl $(STAGE_TCL) $(FLOW_SDC) FORCE
 	$(content_stamp)
 
 $(FLOW_BUILD)/cts.inputs: $(FLOW_BUILD)/placed.odb flow/cts.tcl $(STAGE_TCL) $(FLOW_SDC) FORCE
@@ -114,6 +117,9 @@ $(FLOW_BUILD)/pdn.odb: $(FLOW_BUILD)/pdn.inputs
 
 $(FLOW_BUILD)/global.odb: $(FLOW_BUILD)/global.inputs
 	set -o pipefail; $(OPENROAD_RUN) flow/global_place.tcl 2>&1 | tee $(FLOW_BUILD)/logs/global_place.log
+
+$(FLOW_BUILD)/spares.odb: $(FLOW_BUILD)/spares.inputs
+	set -o pipefail; $(OPENROAD_RUN) flow/spares.tcl 2>&1 | tee $(FLOW_BUILD)/logs/spares.log
 
 $(FLOW_BUILD)/placed.odb: $(FLOW_BUILD)/placed.inputs
 	set -o pipefail; QT_QPA_PLATFORM=offscreen $(OPENROAD_RUN) flow/detail_place.tcl 2>&1 | tee $(FLOW_BUILD)/logs/detail_place.log

@@ -25,9 +25,6 @@ foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# A few gcells along the lower banks' read-data edge can stay over capacity
-# on met2. The route goes on with its overflow reported, and the detailed
-# router is left to clear it.
 global_route -congestion_iterations 30 -allow_congestion -verbose \
     -congestion_report_file [file join $build_dir grt_congestion.rpt]
 

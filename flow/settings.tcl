@@ -45,12 +45,16 @@ set die_size     {2863.04 1447.04}
 # ============================================================================
 
 # Two rows of three, 60.22 um apart, so that the columns repeat every 540 um
-# with the power straps. Each row's top edge lies 0.8 um above a multiple of
-# 6.9 um, where the SRAM's pins route clean. The central channel is 258 um and
-# the outer channels 186 um.
+# with the power straps. The central channel is 258 um and the outer channels
+# 186 um.
+# Each row's top edge lies 0.62 um above a multiple of 6.9 um, so that the
+# SRAM's obstructions end on a gcell line. The global router removes the
+# vertical tracks across an obstruction's width from every gcell that it
+# enters, and with the edge 0.8 um above the line the gcell row over the lower
+# banks' read pins kept only the tracks at the pins.
 set bank_x       {658.90 1198.90 1738.90}
-set bank_lower_y 196.70
-set bank_upper_y 852.20
+set bank_lower_y 196.52
+set bank_upper_y 852.02
 set bank_halo    10.0
 set bank_size    {479.78 397.5}
 

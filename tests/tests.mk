@@ -9,8 +9,8 @@ CLOCK_SPEF       ?=
 CLOCK_CORNERS    := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 LATENCY_FAULT    := tests/cases/latency_word_position/compactor.sv
 
-.PHONY: latency latency-netlist xprop xprop-netlist clock-report scan-shift test-netlist \
-        bad-inputs bad-latency bad-xprop bad-clock-report bad-scan
+.PHONY: latency latency-netlist xprop xprop-netlist clock-report scan-shift test-netlist spare-check \
+        bad-inputs bad-latency bad-xprop bad-clock-report bad-scan bad-spare-check
 
 # ============================================================================
 # Netlist under test
@@ -71,6 +71,16 @@ clock-report:
 	  tests/clocks/run_clock_report.sh
 
 # ============================================================================
+# Spare cells
+# ============================================================================
+
+SPARE_CHECK := openroad -no_init -no_splash -threads 1 -exit tests/spares/check_spares.tcl
+
+spare-check:
+	@mkdir -p $(TESTS_BUILD)
+	set -o pipefail; CHECK_DB=$(CHECK_DB) $(SPARE_CHECK) 2>&1 | tee $(TESTS_BUILD)/spare_check.log
+
+# ============================================================================
 # Bad inputs
 # ============================================================================
 
@@ -123,4 +133,21 @@ bad-scan: test-netlist
 	[ $$status -ne 0 ] && grep -q '^SCAN FAIL: chain 5 length [0-9]* observed none' $(TESTS_BUILD)/bad_scan_enable.out \
 	  && [ $$(grep -c '^SCAN PASS: chain' $(TESTS_BUILD)/bad_scan_enable.out) -eq 9 ]
 
-bad-inputs: bad-latency bad-xprop bad-clock-report bad-scan
+# One spare NAND input moved to a logic net must fail on that pin alone, and
+# the global placement, which holds no spares, must fail as well
+bad-spare-check:
+	@mkdir -p $(TESTS_BUILD)
+	@rm -f $(TESTS_BUILD)/spares_bad.odb
+	@CHECK_DB=$(CHECK_DB) SPARE_BAD_DB=$(TESTS_BUILD)/spares_bad.odb openroad -no_init -no_splash -threads 1 -exit \
+	  tests/spares/retie_input.tcl > $(TESTS_BUILD)/bad_spare_retie.log 2>&1 && [ -s $(TESTS_BUILD)/spares_bad.odb ] \
+	  || { echo "no bad copy written from $(CHECK_DB), see $(TESTS_BUILD)/bad_spare_retie.log"; exit 1; }
+	@pin=$$(sed -n 's/^retie_input: \([^ ]*\) to .*/\1/p' $(TESTS_BUILD)/bad_spare_retie.log); \
+	CHECK_DB=$(TESTS_BUILD)/spares_bad.odb $(SPARE_CHECK) > $(TESTS_BUILD)/bad_spare_check.out 2>&1; \
+	status=$$?; grep '^FAIL' $(TESTS_BUILD)/bad_spare_check.out; \
+	[ $$status -ne 0 ] && [ -n "$$pin" ] && grep -q "^FAIL $$pin is on " $(TESTS_BUILD)/bad_spare_check.out \
+	  && [ $$(grep -c '^FAIL' $(TESTS_BUILD)/bad_spare_check.out) -eq 1 ]
+	@CHECK_DB=$(FLOW_BUILD)/global.odb $(SPARE_CHECK) > $(TESTS_BUILD)/bad_spare_none.out 2>&1; \
+	status=$$?; grep '^FAIL' $(TESTS_BUILD)/bad_spare_none.out; \
+	[ $$status -ne 0 ] && grep -q '^FAIL no spare cells in ' $(TESTS_BUILD)/bad_spare_none.out
+
+bad-inputs: bad-latency bad-xprop bad-clock-report bad-scan bad-spare-check

@@ -355,10 +355,10 @@ dict for {clock counts} $lengths {
     }
 }
 
-# Every register is in a chain
+# Every register but the spares is in a chain
 set unchained 0
 foreach inst [$block getInsts] {
-    if {[$inst findITerm SCD] eq "NULL"} continue
+    if {[$inst findITerm SCD] eq "NULL" || [string match spare_* [$inst getName]]} continue
     if {![dict exists $chained [$inst getName]]} { incr unchained }
 }
 if {$unchained} {
