@@ -12,7 +12,7 @@ PYTHON   ?= python3
 export FLOW_HOME ?= /opt/orfs/flow
 
 .PHONY: all ci ci-model ci-function ci-flow ci-scripts floorplan-check-ci model-test vectors coeffs lint signoff \
-        own-checks floorplan-check-final clock-report-final spare-check-final clean
+        own-checks floorplan-check-final clock-report-final spare-check-final models-final clean
 
 all: ci
 
@@ -82,7 +82,7 @@ include tests/tests.mk
 # The project's own checks on the final database. A failing check whose
 # target name keys a row of signoff/pending is reported as open.
 OWN_CHECKS := floorplan-check-final clock-report-final scan-shift latency-netlist xprop-netlist spare-check-final \
-              bad-inputs
+              models-final bad-inputs
 
 # Full sign-off from a clean checkout: the flow to GDS, signoff, then the
 # project's own checks
@@ -103,7 +103,7 @@ own-checks:
 	  else \
 	    echo "FAIL  $$check"; failed=1; \
 	  fi; \
-	  grep -h "^CLOCKS\|^clocks:\|^SCAN\|^LATENCY\|^XPROP\|^FAIL\|^PASS\|utilization" $(BUILD)/own/$$check.log | head -20; \
+	  grep -h "^CLOCKS\|^clocks:\|^SCAN\|^LATENCY\|^XPROP\|^MODELS\|^readback\|^FAIL\|^PASS\|utilization" $(BUILD)/own/$$check.log | head -20; \
 	done; \
 	exit $$failed
 
@@ -112,6 +112,14 @@ floorplan-check-final:
 
 spare-check-final:
 	$(MAKE) --no-print-directory spare-check CHECK_DB=$(FINAL_DIR)/6_final.odb
+
+# Hand-off views of the final database against sign-off's port timing, a
+# hand-made optimistic view that must fail, and a two-instance read-back
+models-final:
+	$(MAKE) --no-print-directory handoff
+	$(MAKE) --no-print-directory model-compare
+	$(MAKE) --no-print-directory bad-model-compare
+	$(MAKE) --no-print-directory chip-readback
 
 # Parasitics are those that signoff extracted for each corner
 clock-report-final:

@@ -151,3 +151,47 @@ bad-spare-check:
 	[ $$status -ne 0 ] && grep -q '^FAIL no spare cells in ' $(TESTS_BUILD)/bad_spare_none.out
 
 bad-inputs: bad-latency bad-xprop bad-clock-report bad-scan bad-spare-check
+
+# ============================================================================
+# Timing models
+# ============================================================================
+
+# Each corner's model against the block's port slacks, which a session of
+# the final database computes with sign-off's parasitics
+MODEL_VIEWS      ?= build/handoff
+MODEL_SIGNOFF    ?= build/signoff/tonopah_src
+MODEL_BUILD      := $(TESTS_BUILD)/models
+MODEL_FAULT_PORT := smp_data[54]
+MODEL_COMPARE    := COMPARE_DB=$(FINAL_DIR)/6_final.odb COMPARE_SIGNOFF=$(MODEL_SIGNOFF) tests/handoff/run_compare.sh
+
+.PHONY: model-compare bad-model-compare chip-readback
+
+model-compare:
+	COMPARE_BUILD=$(MODEL_BUILD) COMPARE_MODELS=$(MODEL_VIEWS) $(MODEL_COMPARE)
+
+# A copy of the views whose ss setup arc of one west input is 0.2 ns short.
+# The check must fail on that port alone. The block's sessions are reused.
+bad-model-compare:
+	@mkdir -p $(TESTS_BUILD)/models_fault
+	@cp $(MODEL_BUILD)/block_*.tsv $(MODEL_BUILD)/block_*.sdc $(TESTS_BUILD)/models_fault/
+	@python3 tests/handoff/optimistic_model.py --models $(MODEL_VIEWS) --out $(TESTS_BUILD)/models_fault/views \
+	  --view tonopah_src_ss_100C_1v60.lib --pin '$(MODEL_FAULT_PORT)' --cut 0.2
+	@COMPARE_BUILD=$(TESTS_BUILD)/models_fault COMPARE_MODELS=$(TESTS_BUILD)/models_fault/views COMPARE_KEEP_BLOCK=1 \
+	  $(MODEL_COMPARE) > $(TESTS_BUILD)/bad_model_compare.out; \
+	status=$$?; grep -E '^(FAIL|MODELS)' $(TESTS_BUILD)/bad_model_compare.out; \
+	[ $$status -ne 0 ] && grep -F 'FAIL: ss_100C_1v60: $(MODEL_FAULT_PORT) setup model' $(TESTS_BUILD)/bad_model_compare.out \
+	  | grep -q 'optimistic by 0\.[12]' && [ $$(grep -c '^FAIL' $(TESTS_BUILD)/bad_model_compare.out) -eq 1 ]
+
+# Two instances of the views in a chip-level run, port slacks against the
+# block's. The block's sessions of model-compare give the constraints.
+chip-readback:
+	@for corner in $(CLOCK_CORNERS); do \
+	  rm -f $(MODEL_BUILD)/chip_$$corner.tsv; \
+	  READBACK_CORNER=$$corner READBACK_VIEWS=$(MODEL_VIEWS) READBACK_BLOCK=$(MODEL_BUILD)/block_$$corner.tsv \
+	    READBACK_OUT=$(MODEL_BUILD)/chip_$$corner.tsv \
+	    openroad -no_init -no_splash -threads 4 -exit tests/handoff/chip_readback.tcl \
+	    > $(MODEL_BUILD)/chip_$$corner.log 2>&1; \
+	  grep -q "^readback: $$corner pass" $(MODEL_BUILD)/chip_$$corner.log || rm -f $(MODEL_BUILD)/chip_$$corner.tsv; \
+	  grep -E '^readback: ' $(MODEL_BUILD)/chip_$$corner.log | tail -n 1; \
+	done
+	set -o pipefail; python3 tests/handoff/readback_table.py --work $(MODEL_BUILD) | tee $(MODEL_BUILD)/readback.txt
