@@ -25,7 +25,7 @@ KIT_PLATFORM := $(FLOW_HOME)/platforms/sky130hd
 SRAM_GDS     := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_1kbyte_1rw1r_32x256_8.gds
 PYTHON_EXE   ?= python3
 
-.PHONY: synth floorplan place cts route eco final gds handoff power-sources ci-place floorplan-check platform-views FORCE
+.PHONY: synth floorplan place cts route eco final gds picture handoff power-sources ci-place floorplan-check platform-views FORCE
 
 # ============================================================================
 # Content stamps
@@ -190,6 +190,21 @@ $(FINAL_DIR)/6_final.gds: $(FLOW_BUILD)/gds.inputs
 	! grep -E "^\[ERROR\]|WARN.*via" $(FLOW_BUILD)/logs/gds.log
 
 gds: $(FINAL_DIR)/6_final.gds
+
+# ============================================================================
+# Layout picture
+# ============================================================================
+
+# The final layout with each spare cluster marked; PICTURE_DB picks another
+# database
+PICTURE_DB ?= $(FINAL_DIR)/6_final.odb
+
+picture:
+	mkdir -p $(FLOW_BUILD)/picture
+	PICTURE_DB=$(PICTURE_DB) PICTURE_PNG=$(FLOW_BUILD)/picture/layout.png PICTURE_SPARES=$(FLOW_BUILD)/picture/spares.txt \
+	    QT_QPA_PLATFORM=offscreen $(OPENROAD_RUN) flow/picture.tcl
+	$(PYTHON_EXE) flow/mark_spares.py --picture $(FLOW_BUILD)/picture/layout.png --spares $(FLOW_BUILD)/picture/spares.txt \
+	    --out $(FLOW_BUILD)/picture/layout_spares.png
 
 # ============================================================================
 # Hand-off views

@@ -97,9 +97,45 @@ global_route -end_incremental -allow_congestion
 # so that the detailed router starts with them in place. The reroutes of this
 # repair cross the congested gcells at the banks, so congestion is allowed
 # there as in every incremental route.
+
+# Cells on the trunk rule stay put while diodes are legalized. A moved tap
+# sent its spine net into the repair's maze route, which stopped with
+# GRT-0183 (heap underflow) on clk_sample_spine_5_out.
+set trunk_cells {}
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus FIRM
+            lappend trunk_cells $inst
+        }
+    }
+}
+
 keep_read_nets 0
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin $antenna_ratio_margin -allow_congestion
 check_placement -verbose
+
+# Repair after antennas
+# The diodes and the repair's reroutes come after the last electrical and
+# timing repair. On the 1.1 sample tree a Farrow net took 22 diodes and a
+# detour round the upper banks (836 fF), which left setup 1.2 ns short, so
+# both repairs run once more and the antennas are repaired again.
+estimate_parasitics -global_routing
+report_stage_timing grt_antenna
+keep_read_nets
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+repair_timing -setup -setup_margin $setup_margin
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion
+keep_read_nets 0
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 2 -ratio_margin $antenna_ratio_margin -allow_congestion
+check_placement -verbose
+foreach inst $trunk_cells {
+    $inst setPlacementStatus PLACED
+}
 check_antennas -report_file [file join $build_dir grt_antennas.rpt]
 
 # ============================================================================
