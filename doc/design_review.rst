@@ -252,7 +252,10 @@ that moves late flops (CR-5 to CR-10). The cases below were found.
      - 0.541 ns skew at ss on the sign-off parasitics (R11, estimate). On
        R10's placement at global route, 0 leaf or branch nets across a halo
        against 14, and 0.319 ns skew at ss against 0.468 ns (R13, clock
-       report with the kit's wire model)
+       report with the kit's wire model). On the 1.1 placement at global
+       route, 0.506 ns and a latest sink at 3.496 ns (R14, flow's wire
+       model), from a tap net that drops through the gap between banks 1
+       and 2 and was routed 1,759 um against 805 um. Open.
    * - CR-6
      - The ECO step picks the nearest leaf that arrives early enough, which
        at ss can be a free-running sample leaf (about 2.97 ns). A gated flop

@@ -181,9 +181,39 @@ A detailed route of the 192 read nets alone found no fault at the SRAM pins
 in either position. The full detailed route of the new position is the
 subject of the next run.
 
-5 Not Run
+5 Hand-off Models
+=================
+
+``write_timing_model`` leaves out ``set_timing_derate``: on the rebuilt 1.0
+final database at ss, a model written with the constraints' derates and one
+written without them were byte for byte equal, while the session's own slack
+on ``smp_data[54]`` setup moved from +7.129 to +6.918 ns. The hand-off stage
+therefore keeps the written model as a frame and measures every port arc
+again with the derates, in a late and an early view per corner
+(``flow/model_derate.py``, integration notes section 10).
+
+``signoff run --only timing`` on the rebuilt database gave setup +0.149 ns
+at ss and hold +0.092 ns at ff, R11's figures. ``make model-compare`` then
+compared 915 port checks at ss, tt and ff, every bus at its worst bit. The
+largest difference on any bit was 0.3 ps, in either direction, with none
+optimistic beyond the 1 ps tolerance. A first pass, before the SPEF was read
+again after each ``set_load``, found the outputs optimistic by 2 to 11 ps.
+A copy with one ss setup arc cut by 0.2 ns failed as it must:
+
+::
+
+   FAIL: ss_100C_1v60: smp_data[54] setup model 4.0414 ns, block 3.8415 ns, optimistic by 0.1999 ns
+   MODELS FAIL: 1 faults over 915 port checks
+
+The two-instance read-back agreed with the block's port slacks within
+0.3 ps on all 602 port checks of each corner, and timed the ring link from
+the first instance to the second at 42.28 ns of setup slack at ss and
+0.652 ns of hold slack at ff.
+
+6 Not Run
 =========
 
-No trial was taken through detailed routing, extraction, the ECO stage or
-sign-off. The spare trial used tied clock pins on its flops. Each change
+No trial of a 1.1 change was taken through detailed routing, extraction,
+the ECO stage or sign-off. The 1.0 rebuild went through all of them, for the
+models, and only its timing group of sign-off was run. The spare trial used tied clock pins on its flops. Each change
 was judged alone, so the three together are judged in the next run.

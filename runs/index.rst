@@ -45,4 +45,11 @@ R10  ce87e82  sign-off    +0.152  0       +0.092            0    78,259   0.795 
 R11  e45b808  flow extr.  +0.149          +0.093                          0.842       ``11_eco_closure.rst`` (ECO, kit rules)
 R11  e45b808  sign-off    +0.149  0       +0.092            0    78,263   0.795       ``11_eco_closure.rst``
 R12  ab700ad  sign-off    +0.149  0       +0.092            0    78,263   0.795       ``12_clean_rebuild.rst`` (empty build folder)
+R13  eaf6dc5  global rt.  -0.005  -0.008  +0.119  75                      0.839       ``13_release11_trials.rst`` (1.0 flow rebuilt)
+R13  eaf6dc5  sign-off    +0.149          +0.092                                      ``13_release11_trials.rst`` (timing group only)
+R13  f341ca9  global rt.  -1.213          +0.124  90                                  ``13_release11_trials.rst`` (1.1 tree on 1.0 floorplan)
+R13  f341ca9  global rt.  -1.222          +0.094  0                                   ``13_release11_trials.rst`` (1.1 tree and floorplan)
+R14  427ada6  placement   -0.078                                          0.791       ``14_release11_pass.rst``
+R14  427ada6  clock tree  +0.054  0       +0.127                                      ``14_release11_pass.rst``
+R14  427ada6  global rt.  +0.052  0       +0.108  0                       0.855       ``14_release11_pass.rst``
 ===  =======  ==========  ======  ======  ======  ========  ===  =======  ==========  ==================================================

@@ -1,0 +1,116 @@
+.. ----------------------------------------------------------------------------
+.. 14_release11_pass.rst  First full pass of the 1.1 flow
+.. ----------------------------------------------------------------------------
+
+=====================================
+R14: First Full Pass of the 1.1 Flow
+=====================================
+
+1 Setup
+=======
+
+R14 takes the three changes of R13 together through the flow, from the
+floorplan on, since the bank rows moved. It ran in a build folder whose
+synthesis came from the same RTL and settings, with six threads for the
+stages up to global route, twelve for the detailed route and the stages
+after it and eight for sign-off. The stage inputs equal those of commit
+427ada6. The global route ran twice. The first try stopped in the antenna
+repair, and the second carried the two changes of section 4.
+
+2 Placement and Spares
+======================
+
+The spare stage planned 134 clusters on the new global placement, 96 from
+seeds and 38 for reach. Each kind counts 134, and the clusters fall in the
+regions below. The spare flops of 128 clusters took ``smp_gated_clk``, of 3
+``out_gated_clk`` and of 3 ``ring_gated_clk``.
+
+================  ========  ======
+Region            Clusters  Spares
+================  ========  ======
+West              39        390
+Ring node         3         30
+South channel     15        150
+Central channel   23        230
+North channel     10        100
+Bank gaps         9         90
+East              35        350
+Total             134       1,340
+================  ========  ======
+
+Setup at placement was -0.078 ns at ss with ideal clocks, against -0.083 ns
+on the 1.0 flow. ``make spare-check`` passed on the placed database:
+
+::
+
+   PASS 268 spare flops on design clock nets, scan pins tied, in no scan chain
+   PASS 1340 spares are 2.01% of 66513 logic cells
+   PASS farthest logic cell output11798 at 131.4 um from a spare cluster
+
+The placement picture with the clusters marked is ``placed_r14.png``.
+
+3 Sample Tree
+=============
+
+The tree stage built 632 leaves, 115 branches and 37 taps, and no leaf or
+branch net crosses a halo. With placement parasitics the sample registers
+spread from 2.977 to 3.266 ns at ss (0.289 ns), and setup and hold after the
+tree were +0.054 ns and +0.127 ns. At global route, with the flow's wire
+model at ss and without derate, they spread from 2.989 to 3.496 ns
+(0.506 ns). The latest leaf, ``clk_sample_leaf12874``, lies below the gap
+between banks 1 and 2, and its tap ``clk_sample_tap_23`` stands on its
+column's line at x = 1,891 um in the central channel. The tap net was
+estimated at 805 um and routed in 1,759 um of guides. The tap stage places a
+tap at its column's centroid whenever a branch can be reached by a straight
+drop at its own x, which here lies inside the gap, so the net shares the
+gap's vertical tracks with the read-address and spare nets there.
+
+4 Global Route
+==============
+
+The first global route had no overflow after six extra iterations, on every
+layer. The first try of the stage then stopped in the antenna repair:
+
+::
+
+   [INFO GRT-0015] Inserted 4797 diodes.
+   [ERROR GRT-0183] Net clk_sample_spine_5_out: heap underflow during 3D maze routing.
+
+The repair legalizes its diodes, and a moved tap sent its spine net, which
+carries the trunk rule, into the maze route. The cells on trunk-rule nets are
+now held (FIRM) while the diodes go in. The same repair had left R13's
+trials 1.2 ns short at ss on a Farrow net with 22 diodes and a detour round
+the upper banks. The stage now runs electrical and setup repair once more
+after the antennas, with a short antenna repair after it. In R14 this took
+setup from -1.139 to +0.052 ns at ss.
+
+===========================  ==========  ==========
+Figure                       R10 (1.0)   R14 (1.1)
+===========================  ==========  ==========
+First route overflow         75          0
+Setup at ss                  -0.005 ns   +0.052 ns
+Hold at ff                   +0.119 ns   +0.108 ns
+Hold at ff in scan shift                 +0.111 ns
+Antenna nets left            11          7
+Slew and load violators                  0
+Cell area                    0.838 mm2   0.855 mm2
+===========================  ==========  ==========
+
+5 Detailed Route
+================
+
+The detailed route started from 50,829 violations, against R10's 49,207,
+and came down to 13 by the 25th iteration. The last violations sit at three
+places in the central channel: met1 shorts and spacing between
+``u_cascade/stage_word[1]``, ``stage_word[97]`` and a bank-4 net at
+(1,309, 768) um, between ``u_cascade/net9001`` and
+``bank_read_data[175]`` at (1,261.5, 646) um, and one met1 short to VDD at
+(1,421, 748) um.
+
+6 Not Yet Run
+=============
+
+At the time of this record the detailed route was still running. The
+antenna and ECO stages, sign-off, the own checks (the spare check and the
+hand-off models on the 1.1 database among them) and the release run from a
+clean checkout have not run on the 1.1 flow.

@@ -31,7 +31,46 @@ the same final database at commit 8d4d34e, with 30 checks. Release 1.0 is
 commit 3ab7caa (`doc/release.rst`). It is rebuilt and signed off again by
 `git checkout 3ab7caa` and `make signoff` from an empty build folder.
 
-## Targets and results
+## Release 1.1, in progress
+
+Release 1.1 keeps the RTL of 1.0 and changes the flow and the hand-off. It is
+not signed off: no `make signoff SIGNOFF_FLAGS=--record` from a clean
+checkout has run on it. The changes below have landed, each with the run
+that measured it (`runs/13_release11_trials.rst`,
+`runs/14_release11_pass.rst`).
+
+- Spare cells (specification 6.6): a flow stage before detailed placement
+  puts 134 clusters of ten spares and a tie cell over every logic region,
+  1,340 spares or 2.01% of the logic cells, with every logic cell within
+  131.4 um of a cluster (R14, `make spare-check` on the placed database).
+  The spare flops take the gated clock of the nearest register, because a
+  tied clock pin leaves them unclocked. The clusters are marked in
+  `runs/placed_r14.png` (`make picture`). The plan's review is section 4 of
+  `doc/design_review.rst`.
+- The sample tree cuts leaves and branches inside zones clear of the bank
+  halos (specification 6.3.1, design review CR-5). On the 1.0 placement no
+  leaf or branch net crosses a halo (14 did), and skew at ss at global route
+  fell from 0.469 to 0.375 ns (R13).
+- The bank rows stand 0.18 um lower, so that the SRAM obstructions end on a
+  global-route grid line (specification 6.1). The first global route has no
+  overflow (R13 trial: 90 before, R14: 0), and no read net is detoured.
+- Global route repairs again after the antenna repair, which had left a
+  diode-laden Farrow net 1.2 ns short, and holds the trunk cells while the
+  diodes go in. R14 ends global route at +0.052 ns setup at ss and +0.108 ns
+  hold at ff.
+- The hand-off models carry the derates, in a late and an early view per
+  corner. On the rebuilt 1.0 database every port at ss, tt and ff is within
+  0.3 ps of sign-off and none is optimistic (R13, `make model-compare`), a
+  hand-cut view fails, and a two-instance read-back agrees
+  (`doc/integration.rst` section 10).
+
+Open for 1.1: the release run at one commit and the release bars, the 1.1
+release note, and the sample tree at global route of R14, whose skew is
+0.506 ns and latest sink 3.496 ns at ss on the flow's wire model, against the
+aim of 0.5 ns. A tap net that drops through the gap between banks 1 and 2
+was routed 1,759 um against 805 um there.
+
+## Targets and results of release 1.0
 
 Each figure names the run that produced it. Run records are in `runs/`.
 Figures that rest on the SRAMs' typical-only timing model are estimates.
@@ -82,17 +121,17 @@ Closed by R10 and R11, each with its record in `runs/`:
   the diode-laden nets (ECO repair on extracted parasitics) and the two
   detoured read nets (direct route guides), all in the ECO stage.
 
-Nothing is open in the sign-off or in the project's own checks. Known
-weaknesses:
+Nothing is open in the sign-off or in the project's own checks of release
+1.0. Its flow carries three weaknesses, which the 1.1 flow removes at their
+causes (section above):
 
-- The tree stage still cuts leaves by location alone, so a leaf can lie
-  across a bank from its branch (design review CR-5); the ECO corrects the
-  arrivals afterwards.
+- The tree stage cuts leaves by location alone, so a leaf can lie across a
+  bank from its branch (design review CR-5). The ECO corrects the arrivals
+  afterwards.
 - The global router counts about one free met4 track up from each gcell
-  column along a bank's read edge, so a read net can be led round; the ECO
+  column along a bank's read edge, so a read net can be led round. The ECO
   gives such nets direct guides.
-- The timing models of the hand-off leave out the 5% OCV derate
-  (`doc/integration.rst` section 10.2).
+- The timing models of the hand-off leave out the 5% OCV derate.
 
 ## Documents
 
@@ -120,11 +159,14 @@ project's sign-off tool, which judges every result.
 | `bash .ci/run` | the CI test command: sign-off function checks, the model tests, and the flow through global placement with the early sign-off and the floorplan check, in parallel |
 | `make model-test` | pytest of the reference model |
 | `make vectors` | regenerates `tests/cases/` from the model |
-| `make signoff` | rebuilds the flow from a clean checkout to GDS, runs the full sign-off (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) and then the project's own checks on the final database (floorplan and utilization, clock insertion and skew with the sign-off parasitics, scan shift, netlist latency and four-state runs, and every bad-input case) |
+| `make signoff` | rebuilds the flow from a clean checkout to GDS, runs the full sign-off (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) and then the project's own checks on the final database (floorplan and utilization, clock insertion and skew with the sign-off parasitics, scan shift, netlist latency and four-state runs, spare cells, the hand-off models against sign-off, and every bad-input case) |
 | `make latency`, `make xprop` | the project's latency and four-state reset checks on RTL |
 | `make scan-shift`, `make latency-netlist`, `make xprop-netlist` | the same checks and the scan shift on a netlist written from `CHECK_DB` (default: the final database) |
 | `make clock-report` | insertion delay and skew at every corner, SRAM clock pins included |
 | `make place`, `cts`, `route`, `eco`, `final`, `gds` | the flow stages, each rerun when its inputs' content changes; `route` is the detailed route with antenna repair, `eco` the closure repairs on extracted parasitics (late clock sinks, SRAM input antennas, read nets over the pin load, electrical and timing repair) with a route of the changed nets, and `FINAL_SOURCE` (`routed`, `route` or `eco`, the default) names the database that `final` fills |
-| `make handoff` | the hand-off views in `build/handoff/`: GDS, abstract LEF, a Liberty model and SPEF for each of ss, tt and ff, each written in a session of its own, netlist and the SDC of both modes |
+| `make handoff` | the hand-off views in `build/handoff/`: GDS, abstract LEF, a late and an early Liberty view with the derates and SPEF for each of ss, tt and ff, each corner written in a session of its own, netlist and the SDC of both modes |
+| `make model-compare`, `make chip-readback` | every port of the hand-off views against sign-off's timing at three corners, and two instances of the views read back at the chip level |
+| `make spare-check` | the spare cells of `CHECK_DB`: ties, unloaded outputs, clocked flops outside the chains, share and reach |
+| `make picture` | the final layout with the spare clusters marked, in `build/flow/picture/` |
 
 `build/` is a scratch folder and is never committed.
