@@ -100,17 +100,100 @@ Cell area                    0.838 mm2   0.855 mm2
 ================
 
 The detailed route started from 50,829 violations, against R10's 49,207,
-and came down to 13 by the 25th iteration. The last violations sit at three
+and ended with none after 77 minutes (68 for R10), with 3,505 mm of wire.
+Its last violations, which took about ten iterations to clear, sat at three
 places in the central channel: met1 shorts and spacing between
 ``u_cascade/stage_word[1]``, ``stage_word[97]`` and a bank-4 net at
 (1,309, 768) um, between ``u_cascade/net9001`` and
 ``bank_read_data[175]`` at (1,261.5, 646) um, and one met1 short to VDD at
 (1,421, 748) um.
 
-6 Not Yet Run
-=============
+6 Antenna and ECO Stages
+========================
 
-At the time of this record the detailed route was still running. The
-antenna and ECO stages, sign-off, the own checks (the spare check and the
-hand-off models on the 1.1 database among them) and the release run from a
-clean checkout have not run on the 1.1 flow.
+The antenna stage found 149 nets over the ratio after the detailed route and
+left 12 after four rounds (R10: 159 and 8). The ECO stage then read the
+stage's extracted parasitics. Its clock step still had work:
+
+::
+
+   skew: clk_sample sinks 7145, 2.926 to 3.512 ns, window ends at 3.503 ns
+   skew: clk_sample 9 sinks moved, 1 buffers removed (clk_sample_leaf12874), 0 late sinks left
+
+All nine flops hung on ``clk_sample_leaf12874``, the leaf below the gap
+between banks 1 and 2 that section 3 found late at global route, and each
+moved to a leaf within 29 to 137 um. Before the step the sample registers
+spread over 0.586 ns at ss, against the aim of 0.5 ns, and the latest
+reached 3.512 ns, over the 3.5 ns limit. The tree stage's rule therefore
+removes the crossings of R10 but not this drop through a gap. The read-net
+step guided no net, so no SRAM read net was led round a bank. The stage
+buffered ten SRAM inputs for antennas, resized no cell and routed 28 nets
+again.
+
+7 Sign-off
+==========
+
+``make signoff`` (without ``--record``) ran sign-off on the final database
+in the same build folder:
+
+::
+
+   FAIL  record       18 of 19 items passed, 0 s
+           fail cell_area_um2: 8.1144e+05, recorded as 7.9542e+05 (within 1.59e+04)
+   SIGNOFF FAIL tonopah_src (not signed off): 29 passed; failed: record; not applicable: frozen, rebuilt, levels, faults
+
+Every check passed but the record, which compares the figures with those of
+release 1.0 in ``runs/signoff.csv``. The cell area grew by 2.0%, which is
+the spare cells' 16,000 um2, and the record is renewed by the release run
+with ``--record``. The table below sets the two releases side by side. The
+1.0 figures are R11's. Figures through the SRAMs' typical view are
+estimates.
+
+============================  ==============  ==============
+Figure                        R11 (1.0)       R14 (1.1)
+============================  ==============  ==============
+Setup at ss                   +0.149 ns       +0.227 ns
+Hold at ff                    +0.092 ns       +0.050 ns
+Sample clock skew (sign-off)  see note        0.545 ns
+Sample clock latency, mean    see note        3.002 ns
+Clock pin slew at tt          132.7 ps        107.3 ps
+Placed cells                  78,263          80,065
+Cell area                     0.795 mm2       0.811 mm2
+Utilization                   48.4%           49.4%
+Wire                          3,530 mm        3,503 mm
+Power in the workload         128.9 mW        127.8 mW
+Static IR drop                0.47%           0.47%
+Router violations, DRC, LVS   0, clean        0, clean
+============================  ==============  ==============
+
+R11's own clock report gave 3.238 ns of insertion and 0.541 ns of skew at
+ss on sign-off's parasitics. Sign-off's own skew figure for R14 is in the
+table, and the project's clock report on the R14 final database is in
+section 8.
+
+8 Own Checks
+============
+
+The own checks ran on the final database after sign-off. The table below
+gives those that had ended at the time of this record.
+
+=========================  ======  ==================================================
+Check                      Result  Figures
+=========================  ======  ==================================================
+floorplan-check-final      pass    utilization 48.8%
+clock-report-final         pass    sample clock 2.787 to 3.332 ns at ss, skew 0.545 ns
+                                   (estimate), output and ring 0.136 and 0.170 ns
+latency-netlist            pass
+xprop-netlist              pass
+scan-shift                 fail,   first run: ``SCAN FAIL: 268 scan flops in no
+                           then    chain, first spare_0_reset_flop_0``. The chain
+                           pass    tracer now leaves out the ``spare_`` flops, and a
+                                   second run passed: 10 chains, 7,388 flops, 1,116
+                                   shift cycles
+spare-check-final          pass    134 clusters, 1,340 spares (1.97% of 67,998 logic
+                                   cells), farthest cell 131.4 um from a cluster
+=========================  ======  ==================================================
+
+The hand-off models of the R14 database (``models-final``) and the bad-input
+cases were running at the time of this record. The release run from a clean
+checkout, with ``--record``, and the release bars have not run on 1.1.

@@ -52,4 +52,6 @@ R13  f341ca9  global rt.  -1.222          +0.094  0                             
 R14  427ada6  placement   -0.078                                          0.791       ``14_release11_pass.rst``
 R14  427ada6  clock tree  +0.054  0       +0.127                                      ``14_release11_pass.rst``
 R14  427ada6  global rt.  +0.052  0       +0.108  0                       0.855       ``14_release11_pass.rst``
+R14  427ada6  detail rt.                          0         0                         ``14_release11_pass.rst``
+R14  427ada6  sign-off    +0.227  0       +0.050            0    80,065   0.811       ``14_release11_pass.rst`` (record fails on cell area)
 ===  =======  ==========  ======  ======  ======  ========  ===  =======  ==========  ==================================================

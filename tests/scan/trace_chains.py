@@ -343,7 +343,9 @@ def trace(netlist):
                 failures.append(f"chain {chain} ({clock}): {target} has no Q connection")
                 break
 
-    unchained = [name for name in flops if name not in chained]
+    # Spare flops stand outside the chains by design, and the spare check
+    # covers their scan pins
+    unchained = [name for name in flops if name not in chained and not name.startswith("spare_")]
     if unchained:
         failures.append(f"{len(unchained)} scan flops in no chain, first {unchained[0]}")
     if plain:

@@ -64,11 +64,34 @@ that measured it (`runs/13_release11_trials.rst`,
   hand-cut view fails, and a two-instance read-back agrees
   (`doc/integration.rst` section 10).
 
-Open for 1.1: the release run at one commit and the release bars, the 1.1
-release note, and the sample tree at global route of R14, whose skew is
-0.506 ns and latest sink 3.496 ns at ss on the flow's wire model, against the
-aim of 0.5 ns. A tap net that drops through the gap between banks 1 and 2
-was routed 1,759 um against 805 um there.
+R14 took the 1.1 flow of commit 427ada6 through the detailed route, the
+antenna and ECO stages and sign-off in one build folder. The detailed route
+ended with no violation, the ECO stage guided no read net, and sign-off
+passed every check but the record, since the spares add 2.0% of cell area
+to the figures recorded for 1.0:
+
+    SIGNOFF FAIL tonopah_src (not signed off): 29 passed; failed: record; not applicable: frozen, rebuilt, levels, faults
+
+R14 gave setup +0.227 ns at ss, hold +0.050 ns at ff, clock pin slew
+107.3 ps at tt, sample skew 0.545 ns on sign-off's figure, 80,065 placed
+cells, 49.4% utilization, 3,503 mm of wire and 127.8 mW in the workload
+(estimate), against R11's +0.149 ns, +0.092 ns, 132.7 ps, 0.541 ns, 78,263
+cells, 48.4%, 3,530 mm and 128.9 mW.
+
+Open for 1.1:
+
+- The sample tree still needs the ECO guard. Before the ECO stage of R14 the
+  sample registers spread over 0.586 ns at ss and the latest reached
+  3.512 ns, against the aims of 0.5 ns and 3.5 ns. All nine late flops hung
+  on one leaf below the gap between banks 1 and 2, whose tap net drops
+  through the gap and was routed 1,759 um against 805 um at global route.
+  The ECO step moved the nine flops.
+- The release run, one `make signoff SIGNOFF_FLAGS=--record` from a clean
+  checkout at one commit, with the own checks (the spare check and the
+  hand-off models among them) and the release bars, has not run. Neither has
+  the 1.1 release note.
+- The cases of the spare-cell review that the plan accepts (design review
+  section 4).
 
 ## Targets and results of release 1.0
 
