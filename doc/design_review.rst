@@ -369,14 +369,15 @@ found. The statuses give what the flow and its checks show so far.
        The spare check on the final database counts the whole mix in every
        cluster.
      - ``spare-check-final``
-     - added to the own checks, not yet run on a final database
+     - every cluster with the whole mix on the R14 final database
    * - SP-7
      - The spares' unloaded outputs, constant inputs and held resets reach
        sign-off items other than the unclocked-register check.
      - medium
      - The spare flops are clocked, and the whole sign-off judges the rest.
-     - ``signoff run --early`` on the placed database, then sign-off
-     - not yet run with spares
+     - sign-off
+     - R14 sign-off with the spares: every check passed but the record,
+       which fails on the spares' 2.0% of cell area
    * - SP-8
      - An ECO route of several hundred microns ending on a small spare gate
        can break the antenna rule after the base layers are frozen.
@@ -390,7 +391,7 @@ found. The statuses give what the flow and its checks show so far.
      - None. Neither the cell library nor the constraints set a fanout
        limit, and sign-off's slew and capacitance checks judge the net.
      - sign-off slew and capacitance
-     - not yet run with spares
+     - 19 of 19 electrical items passed (R14)
    * - SP-10
      - The share is counted on about 65,000 logic cells, not the 38,000 of
        the first estimate.
