@@ -175,7 +175,7 @@ section 8.
 ============
 
 The own checks ran on the final database after sign-off. The table below
-gives those that had ended at the time of this record.
+gives their results.
 
 =========================  ======  ==================================================
 Check                      Result  Figures
@@ -192,8 +192,20 @@ scan-shift                 fail,   first run: ``SCAN FAIL: 268 scan flops in no
                                    shift cycles
 spare-check-final          pass    134 clusters, 1,340 spares (1.97% of 67,998 logic
                                    cells), farthest cell 131.4 um from a cluster
+models-final               pass    915 port checks at 3 corners, none optimistic
+bad-inputs                 pass    every bad case failed as it must, the spare check's
+                                   two cases among them
 =========================  ======  ==================================================
 
-The hand-off models of the R14 database (``models-final``) and the bad-input
-cases were running at the time of this record. The release run from a clean
+``models-final`` wrote the hand-off views of the R14 database and compared
+them with sign-off's port timing:
+
+::
+
+   MODELS PASS: 915 port checks at 3 corners, none optimistic by more than 0.001 ns, 0 sample port checks pessimistic by more than 0.1 ns
+   FAIL: ss_100C_1v60: smp_data[54] setup model 4.0513 ns, block 3.8514 ns, optimistic by 0.1999 ns
+   READBACK PASS: 33 port groups at 3 corners
+
+The second line is the hand-cut view, which must fail. The read-back timed
+the ring link between two instances at 42.149 ns of setup slack at ss. The release run from a clean
 checkout, with ``--record``, and the release bars have not run on 1.1.

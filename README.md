@@ -76,7 +76,11 @@ R14 gave setup +0.227 ns at ss, hold +0.050 ns at ff, clock pin slew
 107.3 ps at tt, sample skew 0.545 ns on sign-off's figure, 80,065 placed
 cells, 49.4% utilization, 3,503 mm of wire and 127.8 mW in the workload
 (estimate), against R11's +0.149 ns, +0.092 ns, 132.7 ps, 0.541 ns, 78,263
-cells, 48.4%, 3,530 mm and 128.9 mW.
+cells, 48.4%, 3,530 mm and 128.9 mW. On the R14 final database the spare
+check, the floorplan and clock checks, netlist latency, the four-state run
+and the scan shift (after its chain tracer learned to leave out the spare
+flops) passed, and the hand-off views matched sign-off on all 915 port
+checks with none optimistic (`models-final`).
 
 Open for 1.1:
 
