@@ -47,7 +47,9 @@ on the 1.0 flow. ``make spare-check`` passed on the placed database:
    PASS 1340 spares are 2.01% of 66513 logic cells
    PASS farthest logic cell output11798 at 131.4 um from a spare cluster
 
-The placement picture with the clusters marked is ``placed_r14.png``.
+The placement picture with the clusters marked is ``placed_r14.png``, and
+the final layout with them is ``final_r14.png``. The final picture shows
+the gaps between the banks filled with vertical met4 wires.
 
 3 Sample Tree
 =============

@@ -45,7 +45,8 @@ that measured it (`runs/13_release11_trials.rst`,
   131.4 um of a cluster (R14, `make spare-check` on the placed database).
   The spare flops take the gated clock of the nearest register, because a
   tied clock pin leaves them unclocked. The clusters are marked in
-  `runs/placed_r14.png` (`make picture`). The plan's review is section 4 of
+  `runs/placed_r14.png` and in the routed layout `runs/final_r14.png`
+  (`make picture`). The plan's review is section 4 of
   `doc/design_review.rst`.
 - The sample tree cuts leaves and branches inside zones clear of the bank
   halos (specification 6.3.1, design review CR-5). On the 1.0 placement no
