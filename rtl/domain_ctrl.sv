@@ -17,6 +17,7 @@ module domain_ctrl #(
   output logic acknowledge,
   output logic flush,
   output logic stopping,
+  output logic capture,
   output logic load
 );
 
@@ -36,6 +37,7 @@ module domain_ctrl #(
   logic stop_source;
   logic command_waiting;
   logic commit;
+  logic captured_restart;
 
   // ==========================================================================
   // Stop request
@@ -69,6 +71,12 @@ module domain_ctrl #(
 
   // Every register here holds while a stop request is in force, because the
   // clock may then carry runt pulses.
+  //
+  // The command kind, and the configuration in sample_config, are captured
+  // at the first edge that sees the request, and the commit needs the request
+  // still present at the synchronizer's input one edge later. A ring reset
+  // that can disturb the capture therefore also cancels the commit, and a
+  // command never commits with values that a ring reset has cleared.
   generate
     if (HAS_COMMAND) begin : g_command
       logic       command_seen;
@@ -84,18 +92,27 @@ module domain_ctrl #(
 
       assign command_enable  = ~request_stop;
       assign command_waiting = command_seen & ~command_ack;
-      assign commit          = command_enable & command_waiting & (seen_count == 2'd2);
+      assign capture         = command_enable & command_waiting & (seen_count == 2'd0);
+      assign commit          = command_enable & command_waiting & (seen_count == 2'd3);
 
-      // commit three clocks after first seen
+      // commit three clocks after the capture
       always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n)
           seen_count <= 2'd0;
         else if (command_enable) begin
           if (!command_waiting)
             seen_count <= 2'd0;
-          else if (seen_count != 2'd2)
+          else if (seen_count != 2'd3)
             seen_count <= seen_count + 2'd1;
         end
+      end
+
+      // command kind
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+          captured_restart <= 1'b0;
+        else if (capture)
+          captured_restart <= command_restart;
       end
 
       // acknowledge
@@ -115,13 +132,15 @@ module domain_ctrl #(
         if (!rst_n)
           stop_flag <= FLAG_RESET;
         else if (commit)
-          stop_flag <= ~command_restart;
+          stop_flag <= ~captured_restart;
       end
     end else begin : g_no_command
-      assign command_waiting = 1'b0;
-      assign commit          = 1'b0;
-      assign command_ack     = 1'b0;
-      assign stop_flag       = 1'b0;
+      assign command_waiting  = 1'b0;
+      assign capture          = 1'b0;
+      assign commit           = 1'b0;
+      assign command_ack      = 1'b0;
+      assign captured_restart = 1'b0;
+      assign stop_flag        = 1'b0;
     end
   endgenerate
 
@@ -181,6 +200,6 @@ module domain_ctrl #(
   assign stopping = (state == RUNNING) & stop_source;
 
   // configuration load at a restart committed while stopped
-  assign load = commit & command_restart & (state == STOPPED);
+  assign load = commit & captured_restart & (state == STOPPED);
 
 endmodule

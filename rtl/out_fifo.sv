@@ -12,6 +12,8 @@ module out_fifo (
   input  logic        output_running,
   output logic [15:0] discard_gray,
   output logic [15:0] overflow_gray,
+  output logic        count_reset,
+  input  logic        count_reset_ack,
   input  logic        read_clk,
   input  logic        read_rst_n,
   input  logic        read_flush,
@@ -174,6 +176,24 @@ module out_fifo (
     .count_binary (),
     .count_gray   (overflow_gray)
   );
+
+  // The reset clears many Gray bits at once, so it is flagged to the ring,
+  // which reads both counts as zero until the flag has been answered
+  logic count_reset_ack_seen;
+
+  sync_bit #(.STAGES(2)) u_count_ack_sync (
+    .clk      (write_clk),
+    .rst_n    (write_rst_n),
+    .data_in  (count_reset_ack),
+    .data_out (count_reset_ack_seen)
+  );
+
+  always_ff @(posedge write_clk or negedge write_rst_n) begin
+    if (!write_rst_n)
+      count_reset <= 1'b1;
+    else if (count_reset_ack_seen)
+      count_reset <= 1'b0;
+  end
 
   // ==========================================================================
   // Read side, output domain

@@ -4,9 +4,10 @@
 
 module ring_node (
   input  logic        clk,
+  input  logic        free_clk,
   input  logic        rst_n,
   input  logic        flush,
-  input  logic        stopping,
+  input  logic        gate_enable,
   input  logic        ring_in_data,
   input  logic        ring_in_frame,
   output logic        ring_out_data,
@@ -27,7 +28,6 @@ module ring_node (
   localparam logic [5:0] ADDR_LAST  = 6'd15;
   localparam logic [5:0] DATA_FIRST = 6'd16;
 
-  logic        clear;
   logic        previous_frame;
   logic        active;
   logic [5:0]  position;
@@ -52,26 +52,28 @@ module ring_node (
   // ==========================================================================
 
   // A frame starts only after the marker was seen low, so the tail of a
-  // frame cut by a reset or a stop is neither taken nor forwarded.
-  assign clear      = flush | stopping;
+  // frame cut by a reset or a stop is neither taken nor forwarded. The marker
+  // is sampled on the free-running clock, because the first gated edge after
+  // the gate opens must know the marker of the edge before it.
   assign start      = ring_in_frame & ~previous_frame;
-  assign in_frame   = ring_in_frame & (start | active);
+  assign in_frame   = ring_in_frame & (start | (active & ~flush));
   assign index      = start ? 6'd0 : position;
   assign hop_field  = index < HOP_BITS;
   assign data_field = (index >= DATA_FIRST) & (index < FRAME_BITS);
 
+  always_ff @(posedge free_clk or negedge rst_n) begin
+    if (!rst_n)
+      previous_frame <= 1'b1;
+    else
+      previous_frame <= ring_in_frame;
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      previous_frame <= 1'b1;
-      active         <= 1'b0;
-      position       <= 6'd0;
-    end else if (clear) begin
-      previous_frame <= 1'b1;
-      active         <= 1'b0;
-      position       <= 6'd0;
+      active   <= 1'b0;
+      position <= 6'd0;
     end else begin
-      previous_frame <= ring_in_frame;
-      active         <= in_frame;
+      active <= in_frame;
       if (in_frame && index < FRAME_BITS)
         position <= index + 6'd1;
     end
@@ -136,7 +138,7 @@ module ring_node (
     if (!rst_n)
       write_enable <= 1'b0;
     else
-      write_enable <= ~clear & in_frame & (index == LAST_BIT) & taken & write_flag;
+      write_enable <= in_frame & (index == LAST_BIT) & taken & write_flag;
   end
 
   // ==========================================================================
@@ -154,16 +156,19 @@ module ring_node (
       forward_bit = ring_in_data;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The outputs are on the free-running clock, so that a bit taken at the
+  // last gated edge before a stop is forwarded and the outputs fall one edge
+  // later.
+  always_ff @(posedge free_clk or negedge rst_n) begin
     if (!rst_n) begin
       ring_out_frame <= 1'b0;
       ring_out_data  <= 1'b0;
-    end else if (clear) begin
-      ring_out_frame <= 1'b0;
-      ring_out_data  <= 1'b0;
-    end else begin
+    end else if (gate_enable) begin
       ring_out_frame <= in_frame;
       ring_out_data  <= in_frame & forward_bit;
+    end else begin
+      ring_out_frame <= 1'b0;
+      ring_out_data  <= 1'b0;
     end
   end
 

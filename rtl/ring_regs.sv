@@ -16,6 +16,8 @@ module ring_regs (
   input  logic        out_command_ack,
   input  logic [15:0] discard_gray,
   input  logic [15:0] overflow_gray,
+  input  logic        count_reset,
+  output logic        count_reset_ack,
   output logic [2:0]  decim,
   output logic [31:0] step,
   output logic        smp_command_request,
@@ -50,6 +52,7 @@ module ring_regs (
   logic        out_ack_seen;
   logic [15:0] discard_seen;
   logic [15:0] overflow_seen;
+  logic        count_reset_seen;
 
   sync_bit #(.STAGES(2)) u_smp_stopped_sync (
     .clk      (clk),
@@ -79,21 +82,32 @@ module ring_regs (
     .data_out (out_ack_seen)
   );
 
+  // The counts take one more flop than the count reset flag, so that the
+  // flag is seen no later than the first cleared bit
   for (genvar i = 0; i < 16; i++) begin : g_count_sync
-    sync_bit #(.STAGES(2)) u_discard_sync (
+    sync_bit #(.STAGES(3)) u_discard_sync (
       .clk      (clk),
       .rst_n    (rst_n),
       .data_in  (discard_gray[i]),
       .data_out (discard_seen[i])
     );
 
-    sync_bit #(.STAGES(2)) u_overflow_sync (
+    sync_bit #(.STAGES(3)) u_overflow_sync (
       .clk      (clk),
       .rst_n    (rst_n),
       .data_in  (overflow_gray[i]),
       .data_out (overflow_seen[i])
     );
   end
+
+  sync_bit #(.STAGES(2)) u_count_reset_sync (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .data_in  (count_reset),
+    .data_out (count_reset_seen)
+  );
+
+  assign count_reset_ack = count_reset_seen;
 
   // ==========================================================================
   // Configuration
@@ -172,6 +186,21 @@ module ring_regs (
 
   logic [15:0] discard_count;
   logic [15:0] overflow_count;
+  logic [1:0]  count_hold;
+  logic        counts_cleared;
+
+  // Zero while the sample reset is seen and three clocks after, so that
+  // the bits it cleared have settled in the synchronizers
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      count_hold <= 2'd0;
+    else if (count_reset_seen)
+      count_hold <= 2'd3;
+    else if (count_hold != 2'd0)
+      count_hold <= count_hold - 2'd1;
+  end
+
+  assign counts_cleared = count_reset_seen | (count_hold != 2'd0);
 
   // Gray to binary
   for (genvar i = 0; i < 16; i++) begin : g_count_binary
@@ -185,8 +214,8 @@ module ring_regs (
       ADDR_CONTROL:  read_value = {29'd0, decim};
       ADDR_STEP:     read_value = step;
       ADDR_STATUS:   read_value = {28'd0, out_busy, smp_busy, out_stopped_seen, smp_stopped_seen};
-      ADDR_DISCARD:  read_value = {16'd0, discard_count};
-      ADDR_OVERFLOW: read_value = {16'd0, overflow_count};
+      ADDR_DISCARD:  read_value = counts_cleared ? 32'd0 : {16'd0, discard_count};
+      ADDR_OVERFLOW: read_value = counts_cleared ? 32'd0 : {16'd0, overflow_count};
       default:       read_value = 32'd0;
     endcase
   end

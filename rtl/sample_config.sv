@@ -5,6 +5,7 @@
 module sample_config (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        capture,
   input  logic        load,
   input  logic [2:0]  decim,
   input  logic [31:0] step,
@@ -15,29 +16,41 @@ module sample_config (
   output logic [31:0] step_copy
 );
 
-  logic [2:0] next_stages;
+  logic [2:0]  captured_decim;
+  logic [31:0] captured_step;
+  logic [2:0]  next_stages;
+
+  // The ring holds DECIM and STEP while its command is in flight. They are
+  // captured when the command is first seen and loaded at its commit.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      captured_decim <= 3'd0;
+      captured_step  <= 32'h4000_0000;
+    end else if (capture) begin
+      captured_decim <= decim;
+      captured_step  <= step;
+    end
+  end
 
   // DECIM 7 acts as 6
   always_comb begin
-    if (decim == 3'd7)
+    if (captured_decim == 3'd7)
       next_stages = 3'd5;
-    else if (decim == 3'd0)
+    else if (captured_decim == 3'd0)
       next_stages = 3'd0;
     else
-      next_stages = decim - 3'd1;
+      next_stages = captured_decim - 3'd1;
   end
 
-  // The ring holds DECIM and STEP while its command is in flight, and the
-  // load strobe follows from that command's synchronized request.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bypass    <= 1'b1;
       stages    <= 3'd0;
       step_copy <= 32'h4000_0000;
     end else if (load) begin
-      bypass    <= decim == 3'd0;
+      bypass    <= captured_decim == 3'd0;
       stages    <= next_stages;
-      step_copy <= step;
+      step_copy <= captured_step;
     end
   end
 

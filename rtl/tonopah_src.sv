@@ -69,6 +69,7 @@ module tonopah_src (
   logic smp_command_ack;
   logic smp_gate_enable;
   logic smp_flush;
+  logic smp_capture;
   logic smp_load;
   logic smp_gated_clk;
 
@@ -83,7 +84,6 @@ module tonopah_src (
 
   logic ring_gate_enable;
   logic ring_flush;
-  logic ring_stopping;
   logic ring_gated_clk;
 
   // sample: west request, ring stop flag set at reset
@@ -102,6 +102,7 @@ module tonopah_src (
     .acknowledge     (smp_stop_ack),
     .flush           (smp_flush),
     .stopping        (),
+    .capture         (smp_capture),
     .load            (smp_load)
   );
 
@@ -121,6 +122,7 @@ module tonopah_src (
     .acknowledge     (out_stopped),
     .flush           (out_flush),
     .stopping        (out_stopping),
+    .capture         (),
     .load            ()
   );
 
@@ -139,7 +141,8 @@ module tonopah_src (
     .gate_enable     (ring_gate_enable),
     .acknowledge     (ring_stop_ack),
     .flush           (ring_flush),
-    .stopping        (ring_stopping),
+    .stopping        (),
+    .capture         (),
     .load            ()
   );
 
@@ -180,6 +183,7 @@ module tonopah_src (
   sample_config u_smp_config (
     .clk           (clk_sample),
     .rst_n         (smp_rst_n),
+    .capture       (smp_capture),
     .load          (smp_load),
     .decim         (ring_decim),
     .step          (ring_step),
@@ -321,6 +325,8 @@ module tonopah_src (
 
   logic [15:0] discard_gray;
   logic [15:0] overflow_gray;
+  logic        count_reset;
+  logic        count_reset_ack;
   logic [63:0] read_data;
   logic        read_available;
   logic        read_blocked;
@@ -337,6 +343,8 @@ module tonopah_src (
     .output_running (out_gate_enable),
     .discard_gray   (discard_gray),
     .overflow_gray  (overflow_gray),
+    .count_reset    (count_reset),
+    .count_reset_ack (count_reset_ack),
     .read_clk       (out_gated_clk),
     .read_rst_n     (out_rst_n),
     .read_flush     (out_flush),
@@ -373,9 +381,10 @@ module tonopah_src (
 
   ring_node u_ring_node (
     .clk            (ring_gated_clk),
+    .free_clk       (clk_ring),
     .rst_n          (ring_rst_n),
     .flush          (ring_flush),
-    .stopping       (ring_stopping),
+    .gate_enable    (ring_gate_enable),
     .ring_in_data   (ring_in_data),
     .ring_in_frame  (ring_in_frame),
     .ring_out_data  (ring_out_data),
@@ -401,6 +410,8 @@ module tonopah_src (
     .out_command_ack     (out_command_ack),
     .discard_gray        (discard_gray),
     .overflow_gray       (overflow_gray),
+    .count_reset         (count_reset),
+    .count_reset_ack     (count_reset_ack),
     .decim               (ring_decim),
     .step                (ring_step),
     .smp_command_request (smp_command_request),
