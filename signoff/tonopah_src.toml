@@ -67,15 +67,15 @@ reason = "stop and restart command requests of the four-phase handshake, held un
 [[crossing]]
 scheme = "qualified"
 from   = ["u_ring_regs.smp_command_restart", "u_ring_regs.out_command_restart"]
-to     = ["u_smp_ctrl.stop_flag", "u_out_ctrl.stop_flag", "u_smp_config.bypass", "u_smp_config.stages", "u_smp_config.cascade_on", "u_smp_config.farrow_direct", "u_smp_config.step_copy"]
-reason = "the command kind is set with the request and held until the acknowledge returns, and the target takes it only at the commit, three clocks after its synchronized request is first seen (Block Specification, section 4.2)"
+to     = ["u_smp_ctrl.captured_restart", "u_out_ctrl.captured_restart"]
+reason = "the command kind is set with the request and held until the acknowledge returns; the target captures it at the first edge that sees its synchronized request and commits only if the request was still at the synchronizer one edge later, so a ring reset that can disturb the capture cancels the commit (Block Specification, section 4.2)"
 
 # Configuration
 [[crossing]]
 scheme = "qualified"
 from   = ["u_ring_regs.decim", "u_ring_regs.step"]
-to     = ["u_smp_config.bypass", "u_smp_config.stages", "u_smp_config.cascade_on", "u_smp_config.farrow_direct", "u_smp_config.step_copy"]
-reason = "DECIM and STEP ignore writes while a sample command is in flight, and the sample domain copies them only at the commit of a ring restart command, while it is stopped; the decoded stage count (cascade_on, farrow_direct) is loaded on the same edge as the stage count (Block Specification, sections 4.2 and 6.5)"
+to     = ["u_smp_config.captured_decim", "u_smp_config.captured_step"]
+reason = "DECIM and STEP ignore writes while a sample command is in flight; the sample domain captures them with the command kind and loads them only at the commit of a ring restart while it is stopped (Block Specification, sections 4.2 and 6.5)"
 
 # Acknowledges and status into the ring
 [[crossing]]
@@ -96,7 +96,14 @@ reason = "domain stopped levels read as SMP_STOPPED and OUT_STOPPED (Interface S
 scheme = "synchroniser"
 from   = ["u_fifo.u_discard.count_gray", "u_fifo.u_discard.count_binary[15]", "u_fifo.u_overflow.count_gray", "u_fifo.u_overflow.count_binary[15]"]
 to     = ["u_ring_regs.g_count_sync*.u_discard_sync.chain", "u_ring_regs.g_count_sync*.u_overflow_sync.chain"]
-reason = "DISCARD and OVERFLOW counts kept in Gray code from registers, one bit changing per count (Block Specification, section 2.7)"
+stages = 3
+reason = "DISCARD and OVERFLOW counts kept in Gray code from registers, one bit changing per count; the cleared bits of a sample reset are read only after the count reset flag has been seen (Block Specification, sections 2.7 and 4.4)"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_fifo.count_reset", "u_ring_regs.u_count_reset_sync.chain"]
+to     = ["u_ring_regs.u_count_reset_sync.chain", "u_fifo.u_count_ack_sync.chain"]
+reason = "count reset flag set by rst_sample_n and its acknowledge from the ring, each held until the other side answers (Block Specification, section 4.4)"
 
 # Output FIFO pointers
 [[crossing]]
