@@ -155,6 +155,10 @@ A ``DECIM`` value of 7 acts as 6 (D = 128). A ``STEP`` write below
 through synchronizers. ``SMP_BUSY`` and ``OUT_BUSY`` are high from a command
 write until its acknowledge has returned and fallen. ``DISCARD`` and
 ``OVERFLOW`` count modulo 2^16 and are cleared only by ``rst_sample_n``.
+Across a sample reset they read as zero, from no later than the ring's first
+sight of the cleared bits until at most six ring clocks after the third gated
+``clk_sample`` edge that follows the domain's restart, so a read returns the
+old count or zero (Block Specification, section 4.4).
 
 5 Requests That Meet
 ====================
@@ -193,6 +197,11 @@ Configuration write during a restart command           Ignored while ``SMP_BUSY`
                                                        command loads the values written before it.
 Ring reset during a command                            The request drops; an uncommitted command
                                                        has no effect, a committed one stands.
+                                                       A command commits with its own kind and
+                                                       configuration if the reset reaches the
+                                                       target after the edge following its
+                                                       capture, and has no effect otherwise
+                                                       (Block Specification, section 4.2).
 ``rst_sample_n`` during a west stop                    The domain stays stopped; the acknowledge
                                                        stays high until a ring restart after
                                                        ``smp_stop_req`` has fallen.
