@@ -116,7 +116,8 @@ Bits        Field       Meaning
 
 Each node forwards ``ring_in_data`` and ``ring_in_frame`` to
 ``ring_out_data`` and ``ring_out_frame`` one ``clk_ring`` cycle later, with
-``HOP`` decremented by one (modulo 256). A frame that arrives with ``HOP``
+``HOP`` decremented by one (modulo 256). Outside frames ``ring_out_data`` is
+low. A frame that arrives with ``HOP``
 zero is taken: it leaves with ``HOP`` 255, a read leaves with ``DATA``
 replaced by the register's value at the time bit 15 arrives, and a write takes
 effect after bit 47 arrives, with ``DATA`` forwarded unchanged. While the ring
