@@ -43,10 +43,10 @@ export FAST_LIB_FILES  = $(KIT_LIB)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADDITION
 # not merged into one flop that serves the whole die.
 export SYNTH_HIERARCHICAL = 1
 
-# ABC's area script with adders left to ABC. Its delay script met placed timing
+# ABC's speed script with adders left to ABC. Its area script met placed timing
 # but gave 185,000 synthesized cells. The specification's ceiling is 76,000
 # cells, and sign-off accepts at most 1.5 times that (114,000) in the
-# synthesized netlist. The area script gives about 66,000, and the long stages
+# synthesized netlist. The speed script gives about 66,000, and the long stages
 # it exposes are pipelined in the RTL.
 export ABC_AREA        = 0
 export ADDER_MAP_FILE :=

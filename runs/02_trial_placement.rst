@@ -15,8 +15,8 @@ Both runs place the full design on the planned core of 2,750.34 by
 timing-driven global placement, then ``repair_design``, ``repair_timing`` and
 detailed placement at ss with ideal clocks.
 
-2 R2, Delay Mapping
-===================
+2 R2, Area Mapping
+==================
 
 R2 used the 185,464-cell netlist of R1. Placement took 72 minutes, 55 of them
 in timing-driven global placement.
@@ -35,8 +35,8 @@ squarer's tree, its carry adder and the enable multiplexer into
 ``g_slot[1].square[17]``. It was within the 5% target of -0.61 ns, but the
 netlist breaks the size limit (run record 01).
 
-3 R4, Area Mapping
-==================
+3 R4, Speed Mapping
+===================
 
 R4 placed the 72,870-cell netlist of R3 with the same scripts. Utilization was
 54% and ``clk_sample`` missed by 2.50 ns (TNS -636 ns). The violating register
@@ -56,7 +56,7 @@ database with ``scan_en`` and ``test_mode`` at 0.
    -1.21   7  u_farrow_lane_0/d2
    -1.13  10  u_cascade/lane_pair[2].u_lane/product_low
 
-The ``maj3`` cells of the area script take about 0.9 ns each at ss, and ABC
+The ``maj3`` cells of the speed script take about 0.9 ns each at ss, and ABC
 rebuilt the squarer's prefix adder as a carry chain:
 
 .. code-block:: text

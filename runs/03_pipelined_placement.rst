@@ -20,7 +20,7 @@ trees skip inputs known to be zero. The data latency stays 12 clocks.
 2 Result
 ========
 
-The flow and its settings are those of R4: ABC's area script, the planned core
+The flow and its settings are those of R4: ABC's speed script, the planned core
 of 2,750.34 by 1,370.88 um, timing-driven global placement, repair and
 detailed placement at ss with ideal clocks, 8 threads.
 
