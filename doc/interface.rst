@@ -122,7 +122,17 @@ zero is taken: it leaves with ``HOP`` 255, a read leaves with ``DATA``
 replaced by the register's value at the time bit 15 arrives, and a write takes
 effect after bit 47 arrives, with ``DATA`` forwarded unchanged. While the ring
 domain is stopped or in reset, ``ring_out_frame`` and ``ring_out_data`` are
-low and arriving frames are lost.
+low and arriving frames are lost. A frame whose bit 47 arrives at the last
+gated edge n of a ring stop (Block Specification, section 4.1) is forwarded
+whole, and a write that the node takes from it takes effect at the first gated
+edge after the restart. Both outputs fall at edge n + 1. A frame cut by a ring
+stop or by ``rst_ring_n`` is neither forwarded nor taken from the cut on. When
+the domain opens, after a stop or after ``rst_ring_n``, with ``ring_stop_ack``
+falling at edge A, a frame whose marker was low at edge A + 1 is handled as
+usual, so the first frame handled may start at A + 2. A frame whose marker was
+already high at A + 1 is neither forwarded nor taken. A frame that arrives
+shorter than 48 bits is forwarded as it arrives and has no effect, because a
+write takes effect only once all 48 bits have arrived.
 
 The ring stop handshake on ``ring_stop_req`` and ``ring_stop_ack`` follows
 the west port's protocol on ``clk_ring``.
