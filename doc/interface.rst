@@ -140,15 +140,14 @@ the west port's protocol on ``clk_ring``.
 4.2 Registers
 -------------
 
-The registers are listed below. Addresses not listed read as zero and ignore
-writes.
+The registers are listed below. Addresses and bits not listed read as zero,
+and writes to them are ignored.
 
 ======  ============  ====  ==============  =======================================
 Addr    Name          Type  Reset           Content
 ======  ============  ====  ==============  =======================================
 0x00    ``ID``        RO    0x5352_4331     block identifier
-0x01    ``CONTROL``   RW    0x0000_0000     2:0 ``DECIM``, D = 2^(DECIM+1);
-                                            other bits read as zero
+0x01    ``CONTROL``   RW    0x0000_0000     2:0 ``DECIM``, D = 2^(DECIM+1)
 0x02    ``STEP``      RW    0x4000_0000     Farrow step 1/r, unsigned 2.30
 0x03    ``COMMAND``   WO    none            0 ``SMP_STOP``, 1 ``SMP_RESTART``,
                                             2 ``OUT_STOP``, 3 ``OUT_RESTART``;
