@@ -116,12 +116,23 @@ Bits        Field       Meaning
 
 Each node forwards ``ring_in_data`` and ``ring_in_frame`` to
 ``ring_out_data`` and ``ring_out_frame`` one ``clk_ring`` cycle later, with
-``HOP`` decremented by one (modulo 256). A frame that arrives with ``HOP``
+``HOP`` decremented by one (modulo 256). Outside frames ``ring_out_data`` is
+low. A frame that arrives with ``HOP``
 zero is taken: it leaves with ``HOP`` 255, a read leaves with ``DATA``
 replaced by the register's value at the time bit 15 arrives, and a write takes
 effect after bit 47 arrives, with ``DATA`` forwarded unchanged. While the ring
 domain is stopped or in reset, ``ring_out_frame`` and ``ring_out_data`` are
-low and arriving frames are lost.
+low and arriving frames are lost. A frame whose bit 47 arrives at the last
+gated edge n of a ring stop (Block Specification, section 4.1) is forwarded
+whole, and a write that the node takes from it takes effect at the first gated
+edge after the restart. Both outputs fall at edge n + 1. A frame cut by a ring
+stop or by ``rst_ring_n`` is neither forwarded nor taken from the cut on. When
+the domain opens, after a stop or after ``rst_ring_n``, with ``ring_stop_ack``
+falling at edge A, a frame whose marker was low at edge A + 1 is handled as
+usual, so the first frame handled may start at A + 2. A frame whose marker was
+already high at A + 1 is neither forwarded nor taken. A frame that arrives
+shorter than 48 bits is forwarded as it arrives and has no effect, because a
+write takes effect only once all 48 bits have arrived.
 
 The ring stop handshake on ``ring_stop_req`` and ``ring_stop_ack`` follows
 the west port's protocol on ``clk_ring``.
@@ -129,15 +140,14 @@ the west port's protocol on ``clk_ring``.
 4.2 Registers
 -------------
 
-The registers are listed below. Addresses not listed read as zero and ignore
-writes.
+The registers are listed below. Addresses and bits not listed read as zero,
+and writes to them are ignored.
 
 ======  ============  ====  ==============  =======================================
 Addr    Name          Type  Reset           Content
 ======  ============  ====  ==============  =======================================
 0x00    ``ID``        RO    0x5352_4331     block identifier
-0x01    ``CONTROL``   RW    0x0000_0000     2:0 ``DECIM``, D = 2^(DECIM+1);
-                                            other bits read as zero
+0x01    ``CONTROL``   RW    0x0000_0000     2:0 ``DECIM``, D = 2^(DECIM+1)
 0x02    ``STEP``      RW    0x4000_0000     Farrow step 1/r, unsigned 2.30
 0x03    ``COMMAND``   WO    none            0 ``SMP_STOP``, 1 ``SMP_RESTART``,
                                             2 ``OUT_STOP``, 3 ``OUT_RESTART``;
