@@ -1374,12 +1374,16 @@ module tonopah_src_tb;
     stop_events++;
   endtask
 
+  // Draws per kind, in the order of the case below
+  int kinds_drawn [9];
+
   task automatic random_event();
     int kind;
 
     // Draw the kind once before the case, because Verilator evaluates the
     // case expression again for each item that it compares
     kind = random_range(0, 9);
+    kinds_drawn[(kind == 0) ? 0 : kind - 1]++;
     case (kind)
       0, 1:    begin west_stop(CLOCK_RUN, random_range(1, 40)); stop_events++; end
       2:       begin west_stop(CLOCK_HALT, random_range(10, 60)); stop_events++; end
@@ -1399,8 +1403,12 @@ module tonopah_src_tb;
     endcase
   endtask
 
+  localparam int RANDOM_EVENTS = 48;
+
   task automatic run_stops();
     real start_ns;
+    real random_start_ns;
+    int  fixed_events;
     int  discard;
     int  overflow;
 
@@ -1410,6 +1418,7 @@ module tonopah_src_tb;
     traffic(200, 300);
     start_ns = $realtime;
 
+    // Fixed sequence
     reset_in_west_stop(CLOCK_HALT);
     traffic(100, 200);
     reset_in_west_stop(CLOCK_RUNT);
@@ -1428,7 +1437,11 @@ module tonopah_src_tb;
     west_then_ring();
     output_command_halted();
     output_event_held();
-    while (stop_events < 64)
+    fixed_events = stop_events;
+    random_start_ns = $realtime;
+
+    // Random events, counted apart from the fixed ones
+    while (stop_events - fixed_events < RANDOM_EVENTS)
       begin
         random_event();
         traffic(20, 150);
@@ -1436,8 +1449,18 @@ module tonopah_src_tb;
 
     expect_progress(progress_clocks(loaded_decim));
     check_counters(discard, overflow);
-    $display("FIGURE stop_events %0d", stop_events);
-    $display("FIGURE stop_cycles %0d", longint'(($realtime - start_ns) * 1000.0) / sample_period_ps);
+    $display("random draws, sample: west run %0d, west halted %0d, west runt %0d, new setting %0d",
+             kinds_drawn[0], kinds_drawn[1], kinds_drawn[2], kinds_drawn[3]);
+    $display("random draws, output: clock running %0d, clock halted %0d",
+             kinds_drawn[4], kinds_drawn[5]);
+    $display("random draws, ring: lost frame %0d, runt pulses %0d, with a west stop %0d",
+             kinds_drawn[6], kinds_drawn[7], kinds_drawn[8]);
+    $display("FIGURE stop_fixed_events %0d", fixed_events);
+    $display("FIGURE stop_fixed_cycles %0d",
+             longint'((random_start_ns - start_ns) * 1000.0) / sample_period_ps);
+    $display("FIGURE stop_events %0d", stop_events - fixed_events);
+    $display("FIGURE stop_cycles %0d",
+             longint'(($realtime - random_start_ns) * 1000.0) / sample_period_ps);
   endtask
 
   // ==========================================================================
