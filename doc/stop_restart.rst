@@ -20,10 +20,13 @@ reference model, with no sample lost, duplicated or corrupted outside the
 flush that each restart documents.
 
 The test is the run ``test=stops`` of the self-checking testbench
-(``tb/tonopah_src_tb.sv``). The sign-off tool runs it on RTL and on the
-synthesized and final netlists. The run's figures ``stop_events`` and
-``stop_cycles`` are held to the specification's limits by the sign-off
-goals.
+(``tb/tonopah_src_tb.sv``). A fixed sequence of events comes first, and the
+randomized events that the specification counts follow it in the same run.
+The sign-off tool runs the test on RTL and on the synthesized and final
+netlists. The run's figures ``stop_events`` and ``stop_cycles`` count the
+randomized events alone and are held to the specification's limits by the
+sign-off goals. The fixed sequence is reported by figures of its own,
+``stop_fixed_events`` and ``stop_fixed_cycles``, which no goal holds.
 
 2 Checks
 ========
@@ -79,19 +82,27 @@ A run passes only when none of these fails and its last line is
 
 The run's arguments give no seed, so the testbench takes seed 1 and seeds
 its random draws from it. The simulator's own random starts in the
-gate-level runs fill registers and memories but do not change these draws,
-so every run of one testbench has the same sequence of events. The clock
-count starts after the first restart and 200 to 300 clocks of traffic, and
-ends when the final progress and counter checks are done. It is the elapsed
-time in sample clock periods, halted and disturbed clocks included. The west
-source presents a word with ``smp_valid`` on 90% of the clocks.
+gate-level runs fill registers and memories but do not change these draws.
+The port drivers draw from the same sequence on every clock, so RTL with
+other timing gives another sequence of events from the same seed. Two RTL
+versions were run: that of release 1.0 (commit 3ab7caa) and that of commit
+cad5415, which repairs the ring node, the timing of ring commands and the
+drop counters across ``rst_sample_n``. The west source presents a word with
+``smp_valid`` on 90% of the clocks.
+
+Both clock counts give the elapsed time in sample clock periods, halted and
+disturbed clocks included. The count of the fixed sequence starts after the
+first restart and 200 to 300 clocks of traffic, and ends with its last
+event. The count of the randomized events starts there, at the first draw,
+and ends when the final progress and counter checks are done.
 
 3.2 Fixed Events
 ----------------
 
 The run begins with a fixed sequence of 35 events that covers the cases of
-the interface specification in which requests meet. They are listed below
-in order.
+the interface specification in which requests meet. At seed 1 it takes
+25,137 sample clocks on the RTL of release 1.0 and 25,050 on that of commit
+cad5415. Its events are listed below in order.
 
 ==========================================================  ========  =====
 Event                                                       Domain    Count
@@ -121,137 +132,122 @@ Ring output stop while ``out_ready`` holds a word           output    1
 Total                                                                 35
 ==========================================================  ========  =====
 
-3.3 Random Events
------------------
+3.3 Randomized Events
+---------------------
 
 After the fixed sequence, events of nine kinds are drawn, with 20 to 150
-sample clocks of traffic between them, until the count reaches 64. Each kind
-is chosen by one draw from ten values, two of which select the west stop with
-``clk_sample`` running. That kind is drawn with a probability of 0.2 and each
-of the other eight with 0.1. The kinds and the number of each drawn at seed 1
-are listed below. Every kind was drawn at least once.
+sample clocks of traffic between them, until 48 randomized events have run.
+Each kind is chosen by one draw from ten values, two of which select the
+west stop with ``clk_sample`` running. That kind is drawn with a probability
+of 0.2 and each of the other eight with 0.1. The last kind of the table
+counts two events, one in each domain that it stops. The run prints the
+number of draws of each kind, which is listed below for seed 1. Every kind
+was drawn at least once on both RTL versions.
 
-====================================================  ========  ======  ======
-Kind                                                  Domain    Drawn   Events
-====================================================  ========  ======  ======
-West stop with ``clk_sample`` running, 1 to 40        sample    6       6
+====================================================  ========  =======  =======
+Kind                                                  Domain    1.0      cad5415
+====================================================  ========  =======  =======
+West stop with ``clk_sample`` running, 1 to 40        sample    7        8
 clocks
-West stop with ``clk_sample`` halted                  sample    2       2
-West stop with runt pulses on ``clk_sample``          sample    4       4
-Ring stop and restart with a new setting              sample    2       2
-Ring output stop with ``clk_out`` running             output    5       5
-Ring output stop with ``clk_out`` halted              output    2       2
-Ring stop with a lost frame                           ring      3       3
-Ring stop with runt pulses on ``clk_ring``            ring      3       3
-West stop and ring stop together, both clocks         both      1       2
+West stop with ``clk_sample`` halted                  sample    2        7
+West stop with runt pulses on ``clk_sample``          sample    6        1
+Ring stop and restart with a new setting              sample    5        5
+Ring output stop with ``clk_out`` running             output    7        2
+Ring output stop with ``clk_out`` halted              output    6        2
+Ring stop with a lost frame                           ring      4        6
+Ring stop with runt pulses on ``clk_ring``            ring      5        5
+West stop and ring stop together, both clocks         both      3        6
 halted
-Total                                                           28      29
-====================================================  ========  ======  ======
+Draws                                                           45       42
+Events                                                          48       48
+====================================================  ========  =======  =======
 
 3.4 Events by Domain
 --------------------
 
-The events of the run are listed below by domain and by what requested
-them. Six of them carry a reset of their own domain inside the stop: two
-each of ``rst_sample_n``, ``rst_out_n`` and ``rst_ring_n``.
+The events of the run at seed 1 are listed below by domain and by what
+requested them. Six of the fixed events carry a reset of their own domain
+inside the stop: two each of ``rst_sample_n``, ``rst_out_n`` and
+``rst_ring_n``. No randomized event carries a reset.
 
-=======  ===============================  =====  ======  =====
-Domain   Requested by                     Fixed  Random  Total
-=======  ===============================  =====  ======  =====
-sample   west port (``smp_stop_req``)     15     13      28
-sample   ring command                     14     2       16
-output   ring command                     4      7       11
-ring     north port (``ring_stop_req``)   2      7       9
-Total                                     35     29      64
-=======  ===============================  =====  ======  =====
+=======  ===============================  =====  ===============  ===============
+Domain   Requested by                     Fixed  Randomized, 1.0  Randomized,
+                                                                  cad5415
+=======  ===============================  =====  ===============  ===============
+sample   west port (``smp_stop_req``)     15     18               22
+sample   ring command                     14     5                5
+output   ring command                     4      13               4
+ring     north port (``ring_stop_req``)   2      12               17
+Total                                     35     48               48
+=======  ===============================  =====  ===============  ===============
 
 4 Results
 =========
 
-The run's results are listed below. Clocks are sample clocks, delivered
-counts the words that reached the east port, and gaps counts the words that
-the testbench accepted as missing. The R11 rows are the sign-off run of R11
-(``make signoff`` at commit e45b808), and the R10 rows that of R10 (commit
-ce87e82), both with the event kind drawn once as described in section 3.3.
-Their gate-level runs simulate the synthesized and final netlists with
-cells without delay from three random starts and from all ones. The row of
-commit b05f08c is a run of ``signoff run signoff/tonopah_src.toml --only
-lock,design,bench`` on the same RTL with the same draw. The R9 rows were made
-before the single draw, with the repeated draw of section 5, and so cover a
-different sequence of random events. They are the sign-off run of R9 (commit
-80a0ccc), with the same gate-level starts, and a rerun of ``signoff run
-signoff/tonopah_src.toml --only design,bench`` on the RTL of the same commit.
+The run's results at seed 1 are listed below. Each count of events is
+followed by the sample clocks that its events took, counted as section 3.1
+describes. Delivered counts the words that reached
+the east port over the whole run, and gaps counts the words that the
+testbench accepted as missing. The first row is ``signoff run
+signoff/tonopah_src.toml --only bench`` at commit 0475fd4, whose RTL is that
+of release 1.0. The second row is the same testbench on the RTL files of
+commit cad5415, built by Verilator with the options of the sign-off tool's
+bench. The synthesized and final netlists of the release 1.1 layout have
+not yet run this test.
 
-=================================  ========  ======  ======  =======  ========  =========  =====  ======
-Design                             Draw      Starts  Events  Clocks   Segments  Delivered  Gaps   Result
-=================================  ========  ======  ======  =======  ========  =========  =====  ======
-RTL, R11                           single    1       64      40,421   37        4,314      1,080  pass
-Synthesized netlist, R11           single    4       64      40,421   37        4,314      1,080  pass
-Final netlist, R11                 single    4       64      40,421   37        4,314      1,080  pass
-RTL, R10                           single    1       64      40,421   37        4,314      1,080  pass
-Synthesized netlist, R10           single    4       64      40,421   37        4,314      1,080  pass
-Final netlist, R10                 single    4       64      40,421   37        4,314      1,080  pass
-RTL, b05f08c                       single    1       64      40,421   37        4,314      1,080  pass
-RTL, R9                            repeated  1       64      31,375   36        4,491      695    pass
-RTL, R9, ``--only design,bench``   repeated  1       64      31,375   36        4,491      695    pass
-Synthesized netlist, R9            repeated  4       64      31,375   36        4,491      695    pass
-Final netlist, R9                  repeated  4       64      31,375   36        4,491      695    pass
-=================================  ========  ======  ======  =======  ========  =========  =====  ======
-
-Each gate-level run of R11 and R10 covered the same 64 events in the same 40,421
-sample clocks as the RTL run, none fewer, and every start gave the same
-figures. The same held in R9, with 64 events in 31,375 clocks at every
-level. The CI run of commit 497b221, with
-``--only lock,design,bench,coverage,mutants``, also gave 64 events in
-40,421 clocks on RTL.
+==============================  ==========  ======  =====  ======  ========  =========  =====  ===========
+Design                          Randomized  Clocks  Fixed  Clocks  Segments  Delivered  Gaps   Result
+==============================  ==========  ======  =====  ======  ========  =========  =====  ===========
+RTL of release 1.0              48          27,305  35     25,137  45        5,820      1,733  pass
+RTL of commit cad5415           48          19,859  35     25,050  49        5,162      690    pass
+Synthesized netlist, 1.1                                                                          not yet run
+Final netlist, 1.1 layout                                                                         not yet run
+==============================  ==========  ======  =====  ======  ========  =========  =====  ===========
 
 The words in gaps are the words that the flush table allows to be lost:
 partly filled words at sample stops and resets, words dropped and counted
 while the output domain was stopped, and unread FIFO words at resets. Each
-was accepted only inside its window. The single draw gives 11 output stops
-where the repeated draw gave 6, and the run is 9,046 sample clocks longer.
-The testbench with the repeated draw, run on the RTL of commit b05f08c,
-gives the figures of the R9 rows exactly, so the difference comes from the
-draw alone.
+was accepted only inside its window.
 
-The run's own lines are the same in the RTL run and in every gate-level run
-of R11 and R10:
+The run's own lines on the RTL of release 1.0 are shown below.
 
 ::
 
    test=stops seed=1 sample period 12121 ps
    ring restart window: acknowledge fell 16 clocks after the frame, 4 of 9 requests served at once
-   FIGURE stop_events 64
-   FIGURE stop_cycles 40421
-   37 segments, 4314 words delivered, 1080 missing in gaps, 505.9 us simulated
+   random draws, sample: west run 7, west halted 2, west runt 6, new setting 5
+   random draws, output: clock running 7, clock halted 6
+   random draws, ring: lost frame 4, runt pulses 5, with a west stop 3
+   FIGURE stop_fixed_events 35
+   FIGURE stop_fixed_cycles 25137
+   FIGURE stop_events 48
+   FIGURE stop_cycles 27305
+   45 segments, 5820 words delivered, 1733 missing in gaps, 651.6 us simulated
    BENCH PASS
 
-The test passes the specification's limits on RTL and on the synthesized and
-final netlists of R11, the signed-off run: 64 events against at least 40, in
-40,421 sample clocks against under 50,000.
+On the RTL of commit cad5415 the acknowledge in the ring restart window
+falls 17 clocks after the frame, in keeping with the later commit of ring
+commands in that RTL. The test meets the specification's
+limits on RTL: 48 randomized events against at least 40, in 27,305 sample
+clocks on the RTL of release 1.0 and 19,859 on that of commit cad5415,
+against under 50,000. The final netlist has not yet run with this test.
 
 5 Not Covered
 =============
 
-The run uses one seed. The gate-level runs simulate no cell or wire delay, so
-the crossings are covered by the constraints' bounds, static timing and the
-sign-off crossing check, not by these runs. Resets in mid-traffic outside a
-stop, and an access in the first cycle after each reset, are covered by
-``test=resets`` and are not counted here.
+The sign-off runs use seed 1. Seeds 2 to 20 were also run on RTL with the
+same testbench, built as for the second row of section 4. Seeds 3 and 16
+fail on the RTL of release 1.0, and seeds 2, 5, 10, 14 and 18 on that of
+commit cad5415. Every one of these failures has the same form. A segment of
+20 to 29 accepted words at D field 2 ends by a west stop while its model
+holds one or two words, and the next segment begins with the same first
+word. The testbench takes that word as the short segment's and then rejects
+the second word of the next segment, which follows it in order. The stream
+delivered is therefore the next segment's, and the fault lies in how the
+testbench assigns words to segments. It is open.
 
-The testbench prints only the total of its events. The split of sections 3.3
-and 3.4 was read from a run of the same testbench and RTL at seed 1 with a
-print of each drawn kind added. That run, and the run of the testbench with
-the repeated draw in section 4, were built with Verilator outside the sign-off
-tool and are not kept. The first gave the figures of the single-draw rows
-of section 4 exactly.
-
-The testbench draws the event kind into a variable and then selects on that
-variable. In the testbench of commit b05f08c and earlier, the draw stood in
-the case expression itself, which Verilator evaluates again for each item
-that it compares, so each comparison drew a new number. The first kind
-was then drawn with a probability of about 0.19 and the last, both domains
-together, with about 0.39, and at seed 1 neither the ring stop with a new
-setting nor the output stop with ``clk_out`` running was drawn. The R9 rows of
-section 4 were made with that repeated draw. No other draw in the testbench
-stands in a case or branch condition.
+The gate-level runs simulate no cell or wire delay, so the crossings are
+covered by the constraints' bounds, static timing and the sign-off crossing
+check, not by these runs. Resets in mid-traffic outside a stop, and an
+access in the first cycle after each reset, are covered by ``test=resets``
+and are not counted here.

@@ -97,6 +97,11 @@ Open for 1.1:
   the 1.1 release note.
 - The cases of the spare-cell review that the plan accepts (design review
   section 4).
+- The stop and restart test has not run on the netlists of the 1.1 layout.
+  On RTL it passes at seed 1, which sign-off runs, but fails at seeds 3 and
+  16 of seeds 1 to 20 (2, 5, 10, 14 and 18 on the RTL of commit cad5415).
+  In each failure the testbench gives a repeated first word to a short
+  segment that ended by a west stop (stop and restart report, section 5).
 
 ## Targets and results of release 1.0
 
@@ -107,7 +112,7 @@ Figures that rest on the SRAMs' typical-only timing model are estimates.
 |---|---|---|---|---|
 | Input throughput | 330 MS/s | 330.006 MS/s | R11 sign-off, bench `test=workload` on RTL | met |
 | Output throughput | 165 MS/s | 165.003 MS/s | R11 sign-off, bench `test=workload` on RTL | met |
-| Stop/restart test | 40 events in under 50,000 clocks | 64 events in 40,421 clocks | R11 sign-off: bench on RTL, gatesim 12/12 on the synthesized and final netlists | met |
+| Stop/restart test | 40 randomized events in under 50,000 clocks | 48 randomized events in 27,305 clocks at seed 1, with 35 fixed events counted apart (25,137 clocks), and 48 in 19,859 clocks on the RTL of commit cad5415 | bench `test=stops` on RTL (`signoff run signoff/tonopah_src.toml --only bench` at commit 0475fd4), final netlist of the 1.1 layout not yet run | met on RTL, final netlist not yet run |
 | Wideband latency | fixed, at most 18 clocks | 12 clocks at D = 2 and 4 | `make latency` on RTL (CI), `make latency-netlist` on the R11 final netlist | met |
 | Control outputs after reset | never unknown | no unknown over 14,615 cycles | `make xprop` (CI), `make xprop-netlist` on the R11 final netlist | met |
 | Scan shift | every chain | 10 chains, 7,388 flops, every chain shifts | `make scan-shift` on the R11 final netlist | met |
