@@ -84,7 +84,9 @@
       "+test=stops",
       "+test=resets",
       "+test=backpressure",
-      "+test=ring"
+      "+test=ring",
+      "+test=ring_open",
+      "+test=ring_close"
     ]
   },
   "spec": "doc/spec.rst",

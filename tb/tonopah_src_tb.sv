@@ -1824,6 +1824,127 @@ module tonopah_src_tb;
   endtask
 
   // ==========================================================================
+  // test=ring_open
+  // ==========================================================================
+
+  // Returns just after the edge at which ring_stop_ack falls
+  task automatic wait_ring_open(input string what);
+    for (int i = 0; i < 40; i++) begin
+      @(posedge clk_ring);
+      #(1.0);
+      if (ring_stop_ack === 1'b0)
+        return;
+    end
+    fail($sformatf("ring_stop_ack not low within 40 clocks (%s)", what));
+  endtask
+
+  // One frame as the ring domain opens, after a ring stop or a ring reset.
+  // Its bit 0 arrives at the second rising edge after ring_stop_ack falls,
+  // or at the third with late set.
+  task automatic first_frame(input bit by_reset, input bit late, input bit write);
+    logic [2:0] field;
+
+    if (by_reset) begin
+      pulse_ring_reset(real'(random_range(30, 120)));
+      wait_ring_open("a frame at the end of a ring reset");
+    end else begin
+      @(posedge clk_ring);
+      ring_stop_req <= #(DRIVE_DELAY) 1'b1;
+      wait_ring_ack(1'b1, 20, "ring stop before a frame at the restart");
+      wait_ring_clocks(random_range(1, 6));
+      ring_stop_req <= #(DRIVE_DELAY) 1'b0;
+      wait_ring_open("a frame at the end of a ring stop");
+    end
+    if (late)
+      wait_ring_clocks(1);
+
+    if (write) begin
+      field = control_copy + 3'(random_range(1, 7));
+      ring_write(ADDR_CONTROL, {29'd0, field});
+      control_copy = field;
+      ring_expect(ADDR_CONTROL, {29'd0, control_copy});
+    end else begin
+      ring_expect(ADDR_ID, ID_VALUE);
+    end
+  endtask
+
+  task automatic run_ring_open();
+    for (int late = 0; late < 2; late++) begin
+      first_frame(0, late[0], 1);
+      first_frame(0, late[0], 0);
+      first_frame(1, late[0], 1);
+      first_frame(1, late[0], 0);
+    end
+    check_config();
+  endtask
+
+  // ==========================================================================
+  // test=ring_close
+  // ==========================================================================
+
+  // A write whose bit 47 is sampled with the first high ring_stop_req (late
+  // 0) or one or two clocks before it. The clock is disturbed in the stop.
+  task automatic stop_at_frame_end(input int late, input clock_mode_t mode, input logic [6:0] address,
+                                   input logic [31:0] data);
+    fork
+      ring_write(address, data);
+      begin
+        @(frame_last_bit);
+        wait_ring_clocks(late);
+        ring_stop_req <= #(DRIVE_DELAY) 1'b1;
+      end
+    join
+    wait_ring_ack(1'b1, 20, "ring stop at the end of a frame");
+    ring_clock_mode = mode;
+    #(real'(random_range(200, 600)));
+    ring_clock_mode = CLOCK_RUN;
+    wait_ring_clocks(3);
+    ring_stop_req <= #(DRIVE_DELAY) 1'b0;
+    wait_ring_ack(1'b0, 20, "ring restart after a stop at the end of a frame");
+    wait_ring_clocks(3);
+  endtask
+
+  task automatic run_ring_close();
+    logic [2:0]  field;
+    logic [31:0] step;
+
+    source_valid_percent = 90;
+    reconfigure(small_field(), random_step());
+    wait_segment_running("the first restart");
+    traffic(100, 200);
+
+    // Configuration writes
+    for (int late = 0; late < 3; late++) begin
+      field = control_copy + 3'(random_range(1, 7));
+      stop_at_frame_end(late, (late == 1) ? CLOCK_RUNT : CLOCK_HALT, ADDR_CONTROL, {29'd0, field});
+      control_copy = field;
+      ring_expect(ADDR_CONTROL, {29'd0, control_copy});
+    end
+    field = (control_copy == 3'd1) ? 3'd2 : 3'd1;
+    stop_at_frame_end(0, CLOCK_RUNT, ADDR_CONTROL, {29'd0, field});
+    control_copy = field;
+    step = random_step();
+    stop_at_frame_end(0, CLOCK_HALT, ADDR_STEP, step);
+    step_copy = clamp_step(step);
+    check_config();
+
+    // Output stop command
+    out_stop_window = 1;
+    stop_at_frame_end(0, CLOCK_HALT, ADDR_COMMAND, OUT_STOP);
+    wait_status(OUT_STOPPED | OUT_BUSY, OUT_STOPPED, "an output stop written as the ring stopped");
+    out_stopped_confirmed = 1;
+    traffic(100, 200);
+    output_restart();
+
+    // The sample domain loads the values written at the stops
+    sample_stop();
+    sample_restart();
+    wait_segment_running("a restart with the values written at ring stops");
+    traffic(200, 300);
+    expect_progress(progress_clocks(loaded_decim));
+  endtask
+
+  // ==========================================================================
   // Run
   // ==========================================================================
 
@@ -1857,6 +1978,8 @@ module tonopah_src_tb;
       "resets":       run_resets();
       "backpressure": run_backpressure();
       "ring":         run_ring();
+      "ring_open":    run_ring_open();
+      "ring_close":   run_ring_close();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
 
