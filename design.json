@@ -86,7 +86,8 @@
       "+test=backpressure",
       "+test=ring",
       "+test=ring_open",
-      "+test=ring_close"
+      "+test=ring_close",
+      "+test=ring_reset"
     ]
   },
   "spec": "doc/spec.rst",

@@ -1945,6 +1945,113 @@ module tonopah_src_tb;
   endtask
 
   // ==========================================================================
+  // test=ring_reset
+  // ==========================================================================
+
+  // pulse_ring_reset at an exact time
+  task automatic ring_reset_at(input real delay_ns, input real width_ns);
+    #(delay_ns);
+    rst_ring_n = 1'b0;
+    ring_reset_seen = 1;
+    ring_cut = 1;
+    ring_drive_live <= 1'b0;
+    returned_frames.delete();
+    control_copy = '0;
+    step_copy = STEP_MIN;
+    #(width_ns);
+    rst_ring_n = 1'b1;
+  endtask
+
+  // The ring raises a command's request one clock after the edge of its
+  // bit 47. The ring reset asserts the given time after that edge.
+  task automatic command_with_reset(input logic [31:0] command, input real delay_ns);
+    fork
+      ring_write(ADDR_COMMAND, command);
+      begin
+        @(frame_last_bit);
+        wait_ring_clocks(2);
+        ring_reset_at(delay_ns, real'(random_range(20, 200)));
+      end
+    join
+    wait_ring_ack(1'b0, 20, "ring restart after a reset at a command");
+    wait_ring_clocks(12);
+  endtask
+
+  task automatic run_ring_reset();
+    logic [31:0] status;
+    int          segments_before;
+    int          committed = 0;
+    int          cancelled = 0;
+    int          discard;
+    int          overflow;
+
+    source_valid_percent = 90;
+    reconfigure(small_field(), random_step());
+    wait_segment_running("the first restart");
+    traffic(200, 300);
+
+    // Output restart to the running output domain
+    for (real delay = 24.3; delay < 113.0; delay += 4.0) begin
+      command_with_reset(OUT_RESTART, delay);
+      read_status(status);
+      if (status != 32'h0)
+        fail($sformatf("STATUS %08h after a ring reset %0.1f ns into an output restart of the running domain",
+                       status, delay));
+      traffic(20, 60);
+    end
+    expect_progress(progress_clocks(loaded_decim));
+    check_counters(discard, overflow);
+
+    // Sample restart to the running sample domain
+    for (real delay = 12.3; delay < 85.0; delay += 4.0) begin
+      segments_before = segments.size();
+      command_with_reset(SMP_RESTART, delay);
+      read_status(status);
+      if (status != 32'h0 || segments.size() != segments_before || smp_stop_ack !== 1'b0)
+        fail($sformatf("sample domain stopped by a ring reset %0.1f ns into a restart (STATUS %08h)",
+                       delay, status));
+      traffic(20, 60);
+    end
+    expect_progress(progress_clocks(loaded_decim));
+
+    // Sample restart to the stopped sample domain after new settings. The
+    // domain either stays stopped or runs with them, never with reset values.
+    for (real delay = 12.3; delay < 85.0; delay += 6.0) begin
+      if (!ring_stop_flag)
+        sample_stop();
+
+      // Neither value is a reset value, so a restart on those shows in the words
+      write_config(random_range(1, 2), random_step() | 32'h1);
+      loaded_decim = control_copy;
+      loaded_step = step_copy;
+      command_with_reset(SMP_RESTART, delay);
+      wait_sample_clocks(20);
+      if (smp_stop_ack === 1'b0) begin
+        committed++;
+        ring_stop_flag = 0;
+        wait_segment_running("a restart at a ring reset");
+        traffic(100, 200);
+        expect_progress(progress_clocks(loaded_decim));
+      end else begin
+        cancelled++;
+        expect_no_restart(60, $sformatf("after a ring reset %0.1f ns into its restart command", delay));
+      end
+      read_status(status);
+      if (status != (ring_stop_flag ? SMP_STOPPED : 32'h0))
+        fail($sformatf("STATUS %08h after a ring reset %0.1f ns into a sample restart", status, delay));
+    end
+    $display("ring_reset: %0d sample restarts committed, %0d cancelled by the ring reset", committed,
+             cancelled);
+    if (ring_stop_flag) begin
+      write_config(small_field(), random_step());
+      sample_restart();
+    end
+    traffic(200, 300);
+    expect_progress(progress_clocks(loaded_decim));
+    check_counters(discard, overflow);
+  endtask
+
+  // ==========================================================================
   // Run
   // ==========================================================================
 
@@ -1980,6 +2087,7 @@ module tonopah_src_tb;
       "ring":         run_ring();
       "ring_open":    run_ring_open();
       "ring_close":   run_ring_close();
+      "ring_reset":   run_ring_reset();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
 
