@@ -55,7 +55,7 @@ ci:
 	    failed=$$((failed + 1)); echo "FAIL  $$part"; tail -n 40 $(BUILD)/ci/$$part.log; \
 	  fi; \
 	done; \
-	grep -h "^SIGNOFF\|^LATENCY\|^XPROP\|passed\|^PASS\|^FAIL" $(BUILD)/ci/*.log | sort -u | head -40; \
+	grep -h "^SIGNOFF\|^LATENCY\|^XPROP\|^COUNT RESET\|passed\|^PASS\|^FAIL" $(BUILD)/ci/*.log | sort -u | head -40; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
@@ -67,7 +67,7 @@ ci-function:
 ci-flow: floorplan-check-ci
 	signoff run $(CONFIG) --early $(FLOW_BUILD)/ci_global.odb --out $(BUILD)/signoff/ci_early
 
-ci-scripts: latency xprop bad-latency bad-xprop
+ci-scripts: latency xprop count-reset bad-latency bad-xprop
 
 floorplan-check-ci: ci-place
 	$(MAKE) --no-print-directory floorplan-check CHECK_DB=$(FLOW_BUILD)/ci_global.odb

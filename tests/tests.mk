@@ -9,7 +9,7 @@ CLOCK_SPEF       ?=
 CLOCK_CORNERS    := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 LATENCY_FAULT    := tests/cases/latency_word_position/compactor.sv
 
-.PHONY: latency latency-netlist xprop xprop-netlist clock-report scan-shift test-netlist spare-check \
+.PHONY: latency latency-netlist xprop xprop-netlist count-reset clock-report scan-shift test-netlist spare-check \
         bad-inputs bad-latency bad-xprop bad-clock-report bad-scan bad-spare-check
 
 # ============================================================================
@@ -52,6 +52,13 @@ xprop:
 
 xprop-netlist: test-netlist
 	NETLIST=$(TEST_NETLIST) XPROP_BUILD=$(TESTS_BUILD)/xprop_netlist tests/xprop/run_xprop.sh
+
+# ============================================================================
+# Drop counts across a sample reset
+# ============================================================================
+
+count-reset:
+	tests/count_reset/run_count_reset.sh
 
 # ============================================================================
 # Scan shift

@@ -188,7 +188,7 @@ project's sign-off tool, which judges every result.
 | `make model-test` | pytest of the reference model |
 | `make vectors` | regenerates `tests/cases/` from the model |
 | `make signoff` | rebuilds the flow from a clean checkout to GDS, runs the full sign-off (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) and then the project's own checks on the final database (floorplan and utilization, clock insertion and skew with the sign-off parasitics, scan shift, netlist latency and four-state runs, spare cells, the hand-off models against sign-off, and every bad-input case) |
-| `make latency`, `make xprop` | the project's latency and four-state reset checks on RTL |
+| `make latency`, `make xprop`, `make count-reset` | the project's latency, four-state reset and drop count reset checks on RTL |
 | `make scan-shift`, `make latency-netlist`, `make xprop-netlist` | the same checks and the scan shift on a netlist written from `CHECK_DB` (default: the final database) |
 | `make clock-report` | insertion delay and skew at every corner, SRAM clock pins included |
 | `make place`, `cts`, `route`, `eco`, `final`, `gds` | the flow stages, each rerun when its inputs' content changes; `route` is the detailed route with antenna repair, `eco` the closure repairs on extracted parasitics (late clock sinks, SRAM input antennas, read nets over the pin load, electrical and timing repair) with a route of the changed nets, and `FINAL_SOURCE` (`routed`, `route` or `eco`, the default) names the database that `final` fills |
