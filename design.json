@@ -84,7 +84,10 @@
       "+test=stops",
       "+test=resets",
       "+test=backpressure",
-      "+test=ring"
+      "+test=ring",
+      "+test=ring_open",
+      "+test=ring_close",
+      "+test=ring_reset"
     ]
   },
   "spec": "doc/spec.rst",
