@@ -12,7 +12,7 @@ PYTHON   ?= python3
 export FLOW_HOME ?= /opt/orfs/flow
 
 .PHONY: all ci ci-model ci-function ci-flow ci-scripts floorplan-check-ci model-test vectors coeffs lint signoff \
-        own-checks floorplan-check-final clock-report-final spare-check-final models-final clean
+        own-checks floorplan-check-final clock-report-final reset-paths-final spare-check-final models-final clean
 
 all: ci
 
@@ -81,8 +81,8 @@ include tests/tests.mk
 
 # The project's own checks on the final database. A failing check whose
 # target name keys a row of signoff/pending is reported as open.
-OWN_CHECKS := floorplan-check-final clock-report-final scan-shift latency-netlist xprop-netlist spare-check-final \
-              models-final bad-inputs
+OWN_CHECKS := floorplan-check-final clock-report-final reset-paths-final scan-shift latency-netlist xprop-netlist \
+              spare-check-final models-final bad-inputs
 
 # Full sign-off from a clean checkout: the flow to GDS, signoff, then the
 # project's own checks
@@ -103,7 +103,7 @@ own-checks:
 	  else \
 	    echo "FAIL  $$check"; failed=1; \
 	  fi; \
-	  grep -h "^CLOCKS\|^clocks:\|^SCAN\|^LATENCY\|^XPROP\|^MODELS\|^readback\|^FAIL\|^PASS\|utilization" $(BUILD)/own/$$check.log | head -20; \
+	  grep -h "^CLOCKS\|^clocks:\|^RESETS\|^SCAN\|^LATENCY\|^XPROP\|^MODELS\|^readback\|^FAIL\|^PASS\|utilization" $(BUILD)/own/$$check.log | head -20; \
 	done; \
 	exit $$failed
 
@@ -125,6 +125,11 @@ models-final:
 clock-report-final:
 	$(MAKE) --no-print-directory clock-report CLOCK_DB=$(FINAL_DIR)/6_final.odb \
 	  CLOCK_SPEF=$(BUILD)/signoff/tonopah_src/parasitics/%.spef
+
+# The reset paths through set and clear arcs on the same parasitics
+reset-paths-final:
+	$(MAKE) --no-print-directory reset-paths CHECK_DB=$(FINAL_DIR)/6_final.odb \
+	  RESET_SPEF=$(BUILD)/signoff/tonopah_src/parasitics/%.spef
 
 clean:
 	rm -rf $(BUILD)/signoff $(BUILD)/flow

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# tests.mk  Scan shift, latency, four-state reset and clock tree checks
+# tests.mk  Scan shift, latency, four-state, clock tree and reset path checks
 # ----------------------------------------------------------------------------
 
 TESTS_BUILD      := build/tests
@@ -9,8 +9,8 @@ CLOCK_SPEF       ?=
 CLOCK_CORNERS    := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 LATENCY_FAULT    := tests/cases/latency_word_position/compactor.sv
 
-.PHONY: latency latency-netlist xprop xprop-netlist clock-report scan-shift test-netlist spare-check \
-        bad-inputs bad-latency bad-xprop bad-clock-report bad-scan bad-spare-check
+.PHONY: latency latency-netlist xprop xprop-netlist clock-report reset-paths scan-shift test-netlist spare-check \
+        bad-inputs bad-latency bad-xprop bad-clock-report bad-reset-paths bad-scan bad-spare-check
 
 # ============================================================================
 # Netlist under test
@@ -71,6 +71,21 @@ clock-report:
 	  tests/clocks/run_clock_report.sh
 
 # ============================================================================
+# Reset paths
+# ============================================================================
+
+# RESET_SPEF names a SPEF of each corner, with '%' for the corner name. The
+# final database takes sign-off's extraction, and a database given as CHECK_DB
+# the placement estimate unless RESET_SPEF is given as well.
+RESET_SPEF  ?= $(if $(filter command line environment,$(origin CHECK_DB)),,build/signoff/tonopah_src/parasitics/%.spef)
+RESET_SDC   ?= constraints/tonopah_src_func.sdc
+RESET_FAULT := tests/cases/reset_bound_cut/read_reset_seen.sdc
+RESET_CHECK := RESET_DB=$(TEST_DB) RESET_SPEF='$(RESET_SPEF)' tests/resets/run_reset_paths.sh
+
+reset-paths:
+	RESET_SDC=$(RESET_SDC) RESET_CORNERS='$(CLOCK_CORNERS)' RESET_BUILD=$(TESTS_BUILD)/resets $(RESET_CHECK)
+
+# ============================================================================
 # Spare cells
 # ============================================================================
 
@@ -119,6 +134,24 @@ bad-clock-report:
 	! grep '^CLOCKS FAIL: ' $(TESTS_BUILD)/bad_clock_report.out | sed 's/^CLOCKS FAIL: //' | tr ';' '\n' | \
 	  grep -v -E 'no built tree|(insertion delay|skew) [0-9.]+ ns above'
 
+# The constraints with the bound into the read side's reset-seen synchronizer
+# cut to 0.05 ns must fail on that bound, then every bound must find no path
+# with the timer's set and clear arcs left off. No bound may fail for another
+# reason than the one planted.
+bad-reset-paths:
+	@mkdir -p $(TESTS_BUILD)/resets_fault
+	@cat $(RESET_SDC) $(RESET_FAULT) > $(TESTS_BUILD)/resets_fault/tonopah_src_func.sdc
+	@RESET_SDC=$(TESTS_BUILD)/resets_fault/tonopah_src_func.sdc RESET_CORNERS=ss_100C_1v60 \
+	  RESET_BUILD=$(TESTS_BUILD)/resets_fault $(RESET_CHECK) > $(TESTS_BUILD)/bad_reset_cut.out; \
+	status=$$?; grep '^resets: .* read_reset_seen ' $(TESTS_BUILD)/bad_reset_cut.out; tail -n 1 $(TESTS_BUILD)/bad_reset_cut.out; \
+	[ $$status -ne 0 ] && grep -q '^resets: ss_100C_1v60 read_reset_seen .* limit  0\.050  slack -.* fail, negative slack$$' \
+	  $(TESTS_BUILD)/bad_reset_cut.out && ! grep ' fail, ' $(TESTS_BUILD)/bad_reset_cut.out | grep -v ' fail, negative slack$$'
+	@RESET_SDC=$(RESET_SDC) RESET_ASYNC_ARCS=0 RESET_CORNERS=ss_100C_1v60 RESET_BUILD=$(TESTS_BUILD)/resets_arcs_off \
+	  $(RESET_CHECK) > $(TESTS_BUILD)/bad_reset_arcs_off.out; \
+	status=$$?; tail -n 1 $(TESTS_BUILD)/bad_reset_arcs_off.out; \
+	[ $$status -ne 0 ] && [ $$(grep -c '^resets: ss_100C_1v60 [a-z_]* .* fail, no paths found$$' $(TESTS_BUILD)/bad_reset_arcs_off.out) -eq 7 ] \
+	  && ! grep ' fail, ' $(TESTS_BUILD)/bad_reset_arcs_off.out | grep -v ' fail, no paths found$$'
+
 # A chain that crosses into the output domain, then a flop of chain 5 whose
 # scan enable is tied low, which only the shift shows
 bad-scan: test-netlist
@@ -150,7 +183,7 @@ bad-spare-check:
 	status=$$?; grep '^FAIL' $(TESTS_BUILD)/bad_spare_none.out; \
 	[ $$status -ne 0 ] && grep -q '^FAIL no spare cells in ' $(TESTS_BUILD)/bad_spare_none.out
 
-bad-inputs: bad-latency bad-xprop bad-clock-report bad-scan bad-spare-check
+bad-inputs: bad-latency bad-xprop bad-clock-report bad-reset-paths bad-scan bad-spare-check
 
 # ============================================================================
 # Timing models
