@@ -13,8 +13,8 @@ mkdir -p "$WORK"
 failures=()
 passed=()
 
-# One corner per session. With several corners loaded at once, the fast
-# corner took the slow corner's delays in another of the project's checks.
+# One corner per session, since with several corners loaded at once the
+# fast corner can be timed with the slow corner's delays
 for corner in $CORNERS; do
   log=$WORK/reset_paths_$corner.log
   RESET_CORNER=$corner timeout 1800 openroad -no_init -no_splash -threads 2 -exit \
