@@ -209,9 +209,11 @@ module tonopah_src_tb;
     int          next;
     int          gaps;
     int          required;
+    int          written;
     bit          ended;
     bit          reset_ended;
     longint      reset_out_edge;
+    longint      input_edges [$];
 
     function new(int index, int field, logic [31:0] step_value);
       number = index;
@@ -222,6 +224,7 @@ module tonopah_src_tb;
       next = 0;
       gaps = 0;
       required = 0;
+      written = 0;
       ended = 0;
       reset_ended = 0;
       reset_out_edge = 0;
@@ -260,6 +263,38 @@ module tonopah_src_tb;
     return 48 + 8 * (2 << effective_decim(field));
   endfunction
 
+  // Lane write of an output, counted from the west word that holds its
+  // newest sample. The cascade settings first wait for further accepted
+  // words, since the engine advances only on input.
+  localparam int FURTHER_WORDS [7] = '{0, 0, 10, 22, 36, 56, 88};
+  localparam int WRITE_CLOCKS  [7] = '{12, 12, 13, 13, 13, 13, 13};
+
+  // Words in the FIFO by the last gated edge. The rest were still in the
+  // pipeline and are lost.
+  function automatic int written_words(segment s, longint last_gated_edge);
+    int decim;
+    int input_index;
+    int last_needed;
+
+    decim = effective_decim(s.decim_field);
+    input_index = 0;
+    foreach (s.model.word_edges[i]) begin
+      while (input_index < s.input_edges.size() &&
+             s.input_edges[input_index] != s.model.word_edges[i])
+        input_index++;
+      last_needed = input_index + FURTHER_WORDS[decim];
+      if (last_needed >= s.input_edges.size() ||
+          s.input_edges[last_needed] + WRITE_CLOCKS[decim] > last_gated_edge)
+        return i;
+    end
+    return s.model.words.size();
+  endfunction
+
+  // Words of a segment that can still reach the east port
+  function automatic int deliverable(segment s);
+    return s.ended ? s.written : s.model.words.size();
+  endfunction
+
   function automatic void begin_segment();
     segment s;
 
@@ -286,11 +321,15 @@ module tonopah_src_tb;
     foreach (s.model.word_edges[i])
       if (s.model.word_edges[i] + tail_clocks(s.decim_field) <= edge_number)
         s.required = i + 1;
+
+    // The bench sees the acknowledge high two edges after the last gated
+    // edge, and a reset asserts after the last counted edge
+    s.written = written_words(s, by_reset ? edge_number : edge_number - 2);
     current_segment = null;
   endfunction
 
   function automatic int find_word(segment s, int from, logic [63:0] word);
-    for (int i = from; i < s.model.words.size(); i++)
+    for (int i = from; i < deliverable(s); i++)
       if (s.model.words[i] == word)
         return i;
     return -1;
@@ -331,7 +370,7 @@ module tonopah_src_tb;
     if (check_index >= 0) begin
       s = segments[check_index];
       if (!(s.reset_ended && out_edges > s.reset_out_edge + 4)) begin
-        if (s.next < s.model.words.size() && s.model.words[s.next] == word) begin
+        if (s.next < deliverable(s) && s.model.words[s.next] == word) begin
           s.next++;
           return;
         end
@@ -350,7 +389,7 @@ module tonopah_src_tb;
     for (int t = check_index + 1; t < segments.size(); t++) begin
       s = segments[t];
       index = -1;
-      if (s.model.words.size() > 0 && s.model.words[0] == word)
+      if (deliverable(s) > 0 && s.model.words[0] == word)
         index = 0;
       else if (gap_ok)
         index = find_word(s, 1, word);
@@ -364,7 +403,7 @@ module tonopah_src_tb;
       end
     end
 
-    if (check_index >= 0 && segments[check_index].next < segments[check_index].model.words.size())
+    if (check_index >= 0 && segments[check_index].next < deliverable(segments[check_index]))
       fail($sformatf("delivered %016h, expected %016h (segment %0d word %0d, D field %0d, step %08h)",
                      word, segments[check_index].model.words[segments[check_index].next],
                      check_index, segments[check_index].next, segments[check_index].decim_field,
@@ -437,6 +476,7 @@ module tonopah_src_tb;
       if (west_phase == WEST_ACCEPTING && smp_valid) begin
         current_segment.model.push_word(smp_data, sample_edges);
         current_segment.inputs++;
+        current_segment.input_edges.push_back(sample_edges);
         if (window_first_edge >= 0 && sample_edges >= window_first_edge &&
             sample_edges < window_first_edge + window_clocks)
           window_input_words++;
