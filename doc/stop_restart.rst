@@ -36,15 +36,23 @@ The testbench carries its own model of the block
 word against the vectors of the Python reference model in ``tests/cases/``.
 Every restart of the sample domain opens a segment of the stream with the
 configuration that the restart loaded, and the model gives the words of each
-segment from the samples that the west port accepted in it. The checks are
+segment from the samples that the west port accepted in it. When a segment
+ends by a stop or a reset, the testbench keeps only the words whose FIFO lane
+write falls at or before the last gated edge, counted from the accepted words
+and clocks that the Block Specification (section 2.8) gives for each output.
+The other words were still in the pipeline and are lost. This matters at
+D = 8 and above, where the first words of every segment hold start-up
+samples near zero and are alike from one segment to the next. The checks are
 listed below.
 
 ===================================  ===================================================
 Check                                Failure
 ===================================  ===================================================
 Stream                               A delivered word is not the next word of the
-                                     current or a later segment's model stream, so a
-                                     corrupted or repeated word fails.
+                                     current or a later segment's model stream, or is
+                                     a word that its segment had not written by its
+                                     last gated edge, so a corrupted or repeated word
+                                     fails.
 Gaps                                 Words are skipped outside a window that the flush
                                      table of the Block Specification (section 4.3)
                                      allows: an output stop, the 24 words or 3 us after
@@ -235,16 +243,13 @@ against under 50,000. The final netlist has not yet run with this test.
 5 Not Covered
 =============
 
-The sign-off runs use seed 1. Seeds 2 to 20 were also run on RTL with the
-same testbench, built as for the second row of section 4. Seeds 3 and 16
-fail on the RTL of release 1.0, and seeds 2, 5, 10, 14 and 18 on that of
-commit cad5415. Every one of these failures has the same form. A segment of
-20 to 29 accepted words at D field 2 ends by a west stop while its model
-holds one or two words, and the next segment begins with the same first
-word. The testbench takes that word as the short segment's and then rejects
-the second word of the next segment, which follows it in order. The stream
-delivered is therefore the next segment's, and the fault lies in how the
-testbench assigns words to segments. It is open.
+The sign-off runs use seed 1. Seeds 1 to 20 were also run on RTL with the
+testbench of commit f58f24a, which gives the seed 1 figures of section 4,
+built as for the second row of section 4. All six runs of the testbench pass
+at every seed on both RTL versions. Over seeds 1 to 20 the randomized events
+number 48 or 49 and take 14,575 to 27,871 sample clocks on the RTL of release
+1.0 and 13,143 to 27,969 on that of commit cad5415. The fixed sequence takes
+24,820 to 25,243 sample clocks.
 
 The gate-level runs simulate no cell or wire delay, so the crossings are
 covered by the constraints' bounds, static timing and the sign-off crossing

@@ -98,10 +98,8 @@ Open for 1.1:
 - The cases of the spare-cell review that the plan accepts (design review
   section 4).
 - The stop and restart test has not run on the netlists of the 1.1 layout.
-  On RTL it passes at seed 1, which sign-off runs, but fails at seeds 3 and
-  16 of seeds 1 to 20 (2, 5, 10, 14 and 18 on the RTL of commit cad5415).
-  In each failure the testbench gives a repeated first word to a short
-  segment that ended by a west stop (stop and restart report, section 5).
+  On RTL it passes at seeds 1 to 20, of which sign-off runs seed 1 (stop and
+  restart report, section 5).
 
 ## Targets and results of release 1.0
 
