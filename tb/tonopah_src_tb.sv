@@ -1475,6 +1475,119 @@ module tonopah_src_tb;
     @(posedge clk_out);
   endtask
 
+  // Clocks from the west capture to the last FIFO lane write at D = 2
+  localparam int LANE_LATENCY = 12;
+
+  // After rst_out_n rises, the gated output clock first ticks at the fifth
+  // clk_out edge (two release flops, OPENING, FIRST). The read side's
+  // acknowledge synchronizer needs two of those ticks, so its reset-pending
+  // flop falls at the seventh edge at the earliest. The write side sees it
+  // low through two flops and commits from the third clk_sample edge after
+  // that. At D = 2 and r = 1 a word completes every second clock, so the
+  // first word delivered shows where the write side resumed.
+  task automatic output_reset_resume();
+    real         period_ns;
+    real         sample_edge_ns;
+    real         out_edge_ns;
+    real         phase_ns;
+    longint      resume_edge;
+    longint      written_edge;
+    logic [63:0] word;
+    bit          seen;
+    int          index;
+    int          discard;
+    int          overflow;
+
+    source_valid_percent = 100;
+    ready_mode = READY_HIGH;
+    reconfigure(0, STEP_MIN);
+    wait_segment_running("a restart at D = 2 and r = 1");
+    traffic(200, 300);
+
+    // The seventh edge is placed 1 to 7 ns after a clk_sample edge, so that
+    // it meets none and three of them fall between edges 5 and 7. A read side
+    // that took the acknowledge before its gate opened would then let a word
+    // through that was written before the bound.
+    period_ns = real'(sample_period_ps) / 1000.0;
+    @(posedge clk_sample);
+    sample_edge_ns = $realtime;
+    do begin
+      @(posedge clk_out);
+      out_edge_ns = $realtime;
+      phase_ns = out_edge_ns + 144.0 - sample_edge_ns;
+      phase_ns = phase_ns - period_ns * $floor(phase_ns / period_ns);
+    end while (phase_ns < 1.0 || phase_ns > 7.0);
+
+    // rst_out_n rises 36 to 45 ns after that edge, so edge 1 is 48 ns after it
+    pulse_out_reset(36.0);
+    seen = 0;
+    resume_edge = 0;
+    fork
+      begin
+        repeat (7) @(posedge clk_out);
+        if ($realtime < out_edge_ns + 143.5 || $realtime > out_edge_ns + 144.5)
+          fail($sformatf("seventh clk_out edge after rst_out_n at %0.3f ns, expected %0.3f ns",
+                         $realtime, out_edge_ns + 144.0));
+        @(posedge clk_sample);
+        #(0.1);
+        resume_edge = sample_edges + 2;
+      end
+      for (int i = 0; i < 200 && !seen; i++) begin
+        @(negedge clk_out);
+        if (out_valid === 1'b1 && out_ready === 1'b1) begin
+          seen = 1;
+          word = out_data;
+        end
+      end
+    join
+
+    if (!seen) begin
+      fail("no word delivered within 200 clk_out cycles of rst_out_n");
+      return;
+    end
+    index = find_word(current_segment, 0, word);
+    if (index < 0) begin
+      fail($sformatf("first word %016h after rst_out_n is not in the running segment", word));
+    end else begin
+      written_edge = current_segment.model.word_edges[index] + LANE_LATENCY;
+      $display("output reset at full rate: first word written at the earliest resume edge plus %0d",
+               written_edge - resume_edge);
+      if (written_edge < resume_edge)
+        fail($sformatf("word %0d delivered after rst_out_n was written %0d clocks before the write side could resume",
+                       index, resume_edge - written_edge));
+    end
+    traffic(300, 400);
+    expect_progress(progress_clocks(loaded_decim));
+    check_counters(discard, overflow);
+  endtask
+
+  // A frame of ones for the next node is on ring_out_data as rst_ring_n
+  // asserts, and the reset must clear both outputs before the next ring edge
+  task automatic ring_reset_in_ones();
+    logic [47:0] returned;
+
+    fork
+      ring_frame(8'h01, 1'b1, ADDR_STEP, 32'hFFFF_FFFF, 1'b1, returned);
+      begin
+        wait (ring_drive_position == 24);
+        @(posedge clk_ring);
+        #(2.0);
+        if (ring_out_frame !== 1'b1 || ring_out_data !== 1'b1)
+          fail("data bit of a frame of ones not on the ring outputs");
+        pulse_ring_reset(70.0);
+      end
+      begin
+        @(negedge rst_ring_n);
+        #(1.0);
+        if (ring_out_frame !== 1'b0 || ring_out_data !== 1'b0)
+          fail("ring outputs still high 1 ns after rst_ring_n asserted in a frame");
+      end
+    join
+    wait_ring_ack(1'b0, 20, "ring restart after a reset in a frame of ones");
+    wait_ring_clocks(3);
+    check_config();
+  endtask
+
   task automatic run_resets();
     int          discard;
     int          overflow;
@@ -1535,6 +1648,9 @@ module tonopah_src_tb;
     expect_progress(progress_clocks(loaded_decim));
     check_counters(discard, overflow);
 
+    // Output reset at the full rate
+    output_reset_resume();
+
     // Ring reset in the middle of a frame
     fork
       ring_frame(8'h00, 1'b0, ADDR_ID, $urandom, 1'b1, returned);
@@ -1546,6 +1662,7 @@ module tonopah_src_tb;
     wait_ring_ack(1'b0, 20, "ring restart after its reset");
     wait_ring_clocks(3);
     check_config();
+    ring_reset_in_ones();
 
     // Ring reset, then a frame in the first cycle after the release
     pulse_ring_reset(real'(random_range(30, 120)));
