@@ -54,5 +54,5 @@ R14  427ada6  clock tree  +0.054  0       +0.127                                
 R14  427ada6  global rt.  +0.052  0       +0.108  0                       0.855       ``14_release11_pass.rst``
 R14  427ada6  detail rt.                          0         0                         ``14_release11_pass.rst``
 R14  427ada6  sign-off    +0.227  0       +0.050            0    80,065   0.811       ``14_release11_pass.rst`` (record fails on cell area)
-R15  22bd372  mutants                                                                 ``15_mutant_survivors.rst``
+R16  22bd372  mutants                                                                 ``16_mutant_survivors.rst``
 ===  =======  ==========  ======  ======  ======  ========  ===  =======  ==========  ==================================================

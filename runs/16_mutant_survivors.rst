@@ -1,9 +1,9 @@
 .. ----------------------------------------------------------------------------
-.. 15_mutant_survivors.rst  Surviving mutants answered by the bench
+.. 16_mutant_survivors.rst  Surviving mutants answered by the bench
 .. ----------------------------------------------------------------------------
 
 ========================
-R15: Surviving Mutants
+R16: Surviving Mutants
 ========================
 
 1 Setup
