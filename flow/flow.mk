@@ -20,12 +20,12 @@ FLOW_SDC     := constraints/tonopah_src_func.sdc
 STAGE_TCL    := flow/settings.tcl flow/load.tcl
 CHECK_DB     ?= $(FLOW_BUILD)/placed.odb
 FINAL_DIR    := $(FLOW_BUILD)/final
-FINAL_SOURCE ?= eco
+FINAL_SOURCE ?= repair_opens
 KIT_PLATFORM := $(FLOW_HOME)/platforms/sky130hd
 SRAM_GDS     := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_1kbyte_1rw1r_32x256_8.gds
 PYTHON_EXE   ?= python3
 
-.PHONY: synth floorplan place cts route eco final gds picture handoff power-sources ci-place floorplan-check platform-views FORCE
+.PHONY: synth floorplan place cts route eco repair-opens final gds picture handoff power-sources ci-place floorplan-check platform-views FORCE
 
 # ============================================================================
 # Content stamps
@@ -74,6 +74,9 @@ $(FLOW_BUILD)/eco.inputs: $(FLOW_BUILD)/route.odb flow/eco.tcl flow/skew.tcl flo
 	$(content_stamp)
 
 $(FLOW_BUILD)/route.inputs: $(FLOW_BUILD)/routed.odb flow/antenna.tcl flow/reroute.tcl $(STAGE_TCL) FORCE
+	$(content_stamp)
+
+$(FLOW_BUILD)/repair_opens.inputs: $(FLOW_BUILD)/eco.odb flow/repair_opens.tcl flow/reroute.tcl $(STAGE_TCL) $(FLOW_SDC) FORCE
 	$(content_stamp)
 
 $(FLOW_BUILD)/final.inputs: $(FLOW_BUILD)/$(FINAL_SOURCE).odb flow/finish.tcl flow/net_names.tcl $(STAGE_TCL) $(FLOW_SDC) FORCE
@@ -165,6 +168,13 @@ $(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/eco.inputs
 	    | tee $(FLOW_BUILD)/logs/eco.log
 
 eco: $(FLOW_BUILD)/eco.odb
+
+# Nets that the antenna and ECO routes left in pieces are routed again
+$(FLOW_BUILD)/repair_opens.odb: $(FLOW_BUILD)/repair_opens.inputs
+	set -o pipefail; STAGE_LOG=$(FLOW_BUILD)/logs/repair_opens.log openroad -no_init -no_splash -threads $(ROUTE_CORES) -exit \
+	    flow/repair_opens.tcl 2>&1 | tee $(FLOW_BUILD)/logs/repair_opens.log
+
+repair-opens: $(FLOW_BUILD)/repair_opens.odb
 
 # ============================================================================
 # Fill, final views and GDS

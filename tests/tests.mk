@@ -86,11 +86,13 @@ clock-report:
 # the placement estimate unless RESET_SPEF is given as well.
 RESET_SPEF  ?= $(if $(filter command line environment,$(origin CHECK_DB)),,build/signoff/tonopah_src/parasitics/%.spef)
 RESET_SDC   ?= constraints/tonopah_src_func.sdc
+RESET_ARCS_SDC ?= constraints/tonopah_src_reset_arcs.sdc
 RESET_FAULT := tests/cases/reset_bound_cut/read_reset_seen.sdc
 RESET_CHECK := RESET_DB=$(TEST_DB) RESET_SPEF='$(RESET_SPEF)' tests/resets/run_reset_paths.sh
 
 reset-paths:
-	RESET_SDC=$(RESET_SDC) RESET_CORNERS='$(CLOCK_CORNERS)' RESET_BUILD=$(TESTS_BUILD)/resets $(RESET_CHECK)
+	RESET_SDC=$(RESET_SDC) RESET_ARCS_SDC=$(RESET_ARCS_SDC) RESET_CORNERS='$(CLOCK_CORNERS)' RESET_BUILD=$(TESTS_BUILD)/resets \
+	  $(RESET_CHECK)
 
 # ============================================================================
 # Spare cells
@@ -147,13 +149,13 @@ bad-clock-report:
 # reason than the one planted.
 bad-reset-paths:
 	@mkdir -p $(TESTS_BUILD)/resets_fault
-	@cat $(RESET_SDC) $(RESET_FAULT) > $(TESTS_BUILD)/resets_fault/tonopah_src_func.sdc
-	@RESET_SDC=$(TESTS_BUILD)/resets_fault/tonopah_src_func.sdc RESET_CORNERS=ss_100C_1v60 \
+	@cat $(RESET_ARCS_SDC) $(RESET_FAULT) > $(TESTS_BUILD)/resets_fault/tonopah_src_reset_arcs.sdc
+	@RESET_SDC=$(RESET_SDC) RESET_ARCS_SDC=$(TESTS_BUILD)/resets_fault/tonopah_src_reset_arcs.sdc RESET_CORNERS=ss_100C_1v60 \
 	  RESET_BUILD=$(TESTS_BUILD)/resets_fault $(RESET_CHECK) > $(TESTS_BUILD)/bad_reset_cut.out; \
 	status=$$?; grep '^resets: .* read_reset_seen ' $(TESTS_BUILD)/bad_reset_cut.out; tail -n 1 $(TESTS_BUILD)/bad_reset_cut.out; \
 	[ $$status -ne 0 ] && grep -q '^resets: ss_100C_1v60 read_reset_seen .* limit  0\.050  slack -.* fail, negative slack$$' \
 	  $(TESTS_BUILD)/bad_reset_cut.out && ! grep ' fail, ' $(TESTS_BUILD)/bad_reset_cut.out | grep -v ' fail, negative slack$$'
-	@RESET_SDC=$(RESET_SDC) RESET_ASYNC_ARCS=0 RESET_CORNERS=ss_100C_1v60 RESET_BUILD=$(TESTS_BUILD)/resets_arcs_off \
+	@RESET_SDC=$(RESET_SDC) RESET_ARCS_SDC=$(RESET_ARCS_SDC) RESET_ASYNC_ARCS=0 RESET_CORNERS=ss_100C_1v60 RESET_BUILD=$(TESTS_BUILD)/resets_arcs_off \
 	  $(RESET_CHECK) > $(TESTS_BUILD)/bad_reset_arcs_off.out; \
 	status=$$?; tail -n 1 $(TESTS_BUILD)/bad_reset_arcs_off.out; \
 	[ $$status -ne 0 ] && [ $$(grep -c '^resets: ss_100C_1v60 [a-z_]* .* fail, no paths found$$' $(TESTS_BUILD)/bad_reset_arcs_off.out) -eq 7 ] \

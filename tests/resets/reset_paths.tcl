@@ -54,6 +54,12 @@ if {[info exists ::env(RESET_SDC)] && $::env(RESET_SDC) ne ""} {
   set constraints $::env(RESET_SDC)
 }
 
+# The bounds through the set and clear arcs, read after the functional mode
+set arc_constraints $root/constraints/tonopah_src_reset_arcs.sdc
+if {[info exists ::env(RESET_ARCS_SDC)] && $::env(RESET_ARCS_SDC) ne ""} {
+  set arc_constraints $::env(RESET_ARCS_SDC)
+}
+
 # A '%' in RESET_SPEF stands for the corner name
 set spef ""
 if {[info exists ::env(RESET_SPEF)] && $::env(RESET_SPEF) ne ""} {
@@ -67,7 +73,7 @@ if {[info exists ::env(RESET_ASYNC_ARCS)] && $::env(RESET_ASYNC_ARCS) ne ""} {
   set async_arcs $::env(RESET_ASYNC_ARCS)
 }
 
-foreach file [list $database $cell_liberty $sram_lib $constraints $wire_model {*}$spef] {
+foreach file [list $database $cell_liberty $sram_lib $constraints $arc_constraints $wire_model {*}$spef] {
   if {![file readable $file]} {
     stop_with "cannot read $file"
   }
@@ -85,6 +91,7 @@ if {[catch {
   read_liberty $cell_liberty
   read_liberty $sram_lib
   read_sdc $constraints
+  read_sdc $arc_constraints
   source $wire_model
   sta::set_preset_clr_arcs_enabled $async_arcs
 } message]} {

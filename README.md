@@ -195,7 +195,7 @@ project's sign-off tool, which judges every result.
 | `make scan-shift`, `make latency-netlist`, `make xprop-netlist` | the same checks and the scan shift on a netlist written from `CHECK_DB` (default: the final database) |
 | `make clock-report` | insertion delay and skew at every corner, SRAM clock pins included |
 | `make reset-paths` | the constraints' bounds on the reset paths through set and clear arcs into the crossing synchronizers at every corner, which the timer follows only with those arcs enabled (default: the final database with sign-off's SPEF; `CHECK_DB` alone takes the placement estimate) |
-| `make place`, `cts`, `route`, `eco`, `final`, `gds` | the flow stages, each rerun when its inputs' content changes; `route` is the detailed route with antenna repair, `eco` the closure repairs on extracted parasitics (late clock sinks, SRAM input antennas, read nets over the pin load, electrical and timing repair) with a route of the changed nets, and `FINAL_SOURCE` (`routed`, `route` or `eco`, the default) names the database that `final` fills |
+| `make place`, `cts`, `route`, `eco`, `repair-opens`, `final`, `gds` | the flow stages, each rerun when its inputs' content changes; `route` is the detailed route with antenna repair, `eco` the closure repairs on extracted parasitics (late clock sinks, SRAM input antennas, read nets over the pin load, electrical and timing repair) with a route of the changed nets, `repair-opens` routes again every net whose wires and pins form more than one piece, and `FINAL_SOURCE` (`routed`, `route`, `eco` or `repair_opens`, the default) names the database that `final` fills |
 | `make handoff` | the hand-off views in `build/handoff/`: GDS, abstract LEF, a late and an early Liberty view with the derates and SPEF for each of ss, tt and ff, each corner written in a session of its own, netlist and the SDC of both modes |
 | `make model-compare`, `make chip-readback` | every port of the hand-off views against sign-off's timing at three corners, and two instances of the views read back at the chip level |
 | `make spare-check` | the spare cells of `CHECK_DB`: ties, unloaded outputs, clocked flops outside the chains, share and reach |
