@@ -65,3 +65,74 @@ The reset paths through the flops' set and clear arcs are bounded in the
 constraints and timed by ``make reset-paths`` with those arcs enabled.
 With the arcs left off, as in the flow and in sign-off, every bound reports
 no path.
+
+3 Flow Run
+==========
+
+The repaired RTL went through the flow as it stands (the flow of release
+1.1 in progress, with spares), from synthesis on, in one empty build folder
+at commit eda9ee0, with six threads for the stages up to global route and
+twelve for the detailed route and after. Synthesis gave 64,318 cells. A
+second synthesis at commit 9806828, whose design.json lists the new bench
+runs, gave a byte-identical netlist, so no later stage ran again. The stages
+gave the figures below, at ss with OCV for setup and at ff for hold.
+
+==================  =========  =========  ===========================================
+Stage               Setup      Hold       Other figures
+==================  =========  =========  ===========================================
+Placement           +0.012                141 spare clusters, 1,410 spares (2.16%)
+Clock tree          -0.008     +0.132
+Global route        +0.046     +0.128     no overflow at the first route, 0 at the end
+Detailed route                            49,806 violations at the first iteration,
+                                          0 after 59 minutes
+Antenna stage                             133 nets over the ratio, 8 left
+ECO stage           +0.195     +0.102     sample sinks 2.770 to 3.321 ns, none moved;
+                                          7 SRAM inputs buffered, 14 nets routed again
+==================  =========  =========  ===========================================
+
+The ECO stage's clock step found nothing to do. The sample registers spread
+over 0.551 ns at ss before it, within the 0.6 ns limit, and the latest
+reached 3.321 ns, within 3.5 ns, so unlike R14 it moved no flop.
+
+4 Sign-off at Commit 9806828
+============================
+
+``make signoff SIGNOFF_FLAGS=--record`` at commit 9806828 took the flow
+databases above and ran sign-off:
+
+::
+
+   FAIL  lvs          9 of 10 items passed, 809 s
+           fail opens: 1 opens: clk_sample_feed_0_out is in 2 pieces, the smallest with clk_sample_feed_0/Y (29.90, 735.76)
+   FAIL  routing      5 of 6 items passed, 939 s
+           fail opens: 1 of 68565 signal nets open: clk_sample_feed_0_out (clk_sample_feed_0/Y on li1 at 34.733 736.457 um does not reach clk_sample_feed_1/A)
+   FAIL  exceptions   2 of 3 items passed, 991 s
+           fail paths: 5 of 47 exceptions match no path in any mode: set_max_delay at constraints/tonopah_src_func.sdc:160, ...
+   SIGNOFF FAIL tonopah_src (not signed off): 25 passed; failed: routing, lvs, parasitics, exceptions; not applicable: frozen, rebuilt, levels, faults, record
+
+Two faults lay behind the four failed checks. The parasitics check failed on
+the same open net, and so did the project's clock report (``1 of 1078 tree
+nets without full parasitics``).
+
+The first clock feed inverter's output net, 692 um long on the trunk rule,
+was whole after the detailed route (sign-off's routing check passes on
+``routed.odb``) and in two pieces after the antenna stage (it fails on
+``route.odb`` and ``eco.odb`` alike). In each antenna round the stage
+destroyed and routed again the wires of the port net ``clk_sample``, whose
+pin on ``clk_sample_feed_0`` lies across a gcell line, next to the output
+pin of the same cell. Which of the stage's routes cut the output net was not
+traced. The router reports no open, and the flow's own check that every net
+has a wire does not see a wire in two pieces. A new stage, ``repair_opens``, now follows the ECO stage. It joins
+the wire segments, vias and pin shapes of every net that touch on a layer,
+and routes again each net whose pins lie in more than one piece. On R15's
+``eco.odb`` it found exactly this net:
+
+::
+
+   repair_opens: 1 open nets before the repair: {clk_sample_feed_0_out 2}
+
+The five reset path bounds of section 2 sat in the functional constraints,
+where sign-off's exception check times with the set and clear arcs off and
+finds no path for them. They now stand in a file of their own,
+``constraints/tonopah_src_reset_arcs.sdc``, which only the reset path check
+reads, after the functional constraints.

@@ -54,5 +54,10 @@ R14  427ada6  clock tree  +0.054  0       +0.127                                
 R14  427ada6  global rt.  +0.052  0       +0.108  0                       0.855       ``14_release11_pass.rst``
 R14  427ada6  detail rt.                          0         0                         ``14_release11_pass.rst``
 R14  427ada6  sign-off    +0.227  0       +0.050            0    80,065   0.811       ``14_release11_pass.rst`` (record fails on cell area)
+R15  eda9ee0  placement   +0.012                                          0.794       ``15_ring_reset_repair.rst``
+R15  eda9ee0  clock tree  -0.008  0       +0.132                                      ``15_ring_reset_repair.rst``
+R15  eda9ee0  global rt.  +0.046  0       +0.128  0                       0.865       ``15_ring_reset_repair.rst``
+R15  eda9ee0  detail rt.                          0         0                         ``15_ring_reset_repair.rst``
+R15  9806828  sign-off    +0.312  0       +0.102            0    80,834   0.822       ``15_ring_reset_repair.rst`` (one open net, five exceptions)
 R16  22bd372  mutants                                                                 ``16_mutant_survivors.rst``
 ===  =======  ==========  ======  ======  ======  ========  ===  =======  ==========  ==================================================
