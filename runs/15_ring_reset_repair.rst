@@ -136,3 +136,105 @@ where sign-off's exception check times with the set and clear arcs off and
 finds no path for them. They now stand in a file of their own,
 ``constraints/tonopah_src_reset_arcs.sdc``, which only the reset path check
 reads, after the functional constraints.
+
+5 Sign-off at Commit 342e4da
+============================
+
+The stage ``repair_opens`` ran on R15's ``eco.odb`` through
+``make -o build/flow/eco.odb gds``, since the functional constraints' text
+had changed and ``make`` would otherwise have remade every stage. The moved
+bounds matched no path, so the functional timing of the flow is the same.
+The stage routed the open net again, the detailed route ended with no
+violation, and the check found no open net after it:
+
+::
+
+   repair_opens: 0 open nets after the repair:
+
+``signoff run signoff/tonopah_src.toml -j 8 --record`` then judged the new
+final database:
+
+::
+
+   PASS  exceptions   3 of 3 items passed, 938 s
+   PASS  lvs          10 of 10 items passed, 1034 s
+   PASS  routing      6 of 6 items passed, 850 s
+   SIGNOFF PASS tonopah_src: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The table below sets R15 beside R14 and release 1.0. Figures through the
+SRAMs' typical view are estimates.
+
+============================  ==============  ==============  ==============
+Figure                        R11 (1.0)       R14             R15
+============================  ==============  ==============  ==============
+Setup at ss                   +0.149 ns       +0.227 ns       +0.312 ns
+Hold at ff                    +0.092 ns       +0.050 ns       +0.102 ns
+Sample clock skew (sign-off)                  0.545 ns        0.526 ns
+Sample clock latency, mean                    3.002 ns        2.996 ns
+Clock pin slew at tt          132.7 ps        107.3 ps        103.9 ps
+Placed cells                  78,263          80,065          80,834
+Cell area                     0.795 mm2       0.811 mm2       0.822 mm2
+Utilization                   48.4%           49.4%           49.7%
+Wire                          3,530 mm        3,503 mm        3,500 mm
+Power in the workload         128.9 mW        127.8 mW        130.5 mW
+Static IR drop                0.47%           0.47%           0.47%
+Mutants, all and control      86.7%, 85.0%                    90.0%, 85.0%
+Router violations, DRC, LVS   0, clean        0, clean        0, clean
+============================  ==============  ==============  ==============
+
+The stop and restart test passed on the synthesized and the final netlist
+from three random starts and from all ones. Each run gave 48 randomized
+events in 19,859 clocks and 35 fixed events in 25,050 clocks, as on RTL.
+
+6 Own Checks
+============
+
+The own checks of the Makefile ran target by target on the final database
+of section 5, each with ``-o build/flow/eco.odb -o build/flow/placed.odb``
+where its target depends on a flow database. Each passed.
+
+=========================  ======  ==================================================
+Check                      Result  Figures
+=========================  ======  ==================================================
+floorplan-check-final      pass    utilization 49.0%, chains as planned
+clock-report-final         pass    ss: sample 2.759 to 3.285 ns, skew 0.526 ns
+                                   (estimate); output 1.632 ns, 0.095 ns; ring
+                                   1.564 ns, 0.096 ns
+reset-paths-final          pass    7 bounds at 3 corners; least slack +0.702 ns,
+                                   ring reset into the output command
+                                   synchronizer at ss (6.551 ns against 8.0 ns)
+scan-shift                 pass    10 chains, 7,465 flops
+latency-netlist            pass    12 clocks at D = 2 and 4
+xprop-netlist              pass    no unknown control output over 14,615 cycles
+spare-check-final          pass    1,410 spares, 2.08%, farthest cell 125.9 um
+models-final               pass    915 port checks, none optimistic; read-back
+                                   at 3 corners
+bad-inputs                 pass    every planted case failed as planned
+=========================  ======  ==================================================
+
+The reset path bounds at ss and ff are listed below, as delay against limit.
+
+================  ============  =======  ===========  ===========
+Bound             Port          Limit    ss delay     ff delay
+================  ============  =======  ===========  ===========
+read_reset_seen   rst_sample_n  16.000   5.374        1.919
+write_reset_seen  rst_out_n     12.121   4.499        1.457
+discard_count     rst_sample_n  12.121   5.243        1.880
+overflow_count    rst_sample_n  12.121   5.041        1.814
+count_reset       rst_sample_n  12.121   4.838        1.683
+sample_command    rst_ring_n    6.060    3.659        1.277
+output_command    rst_ring_n    8.000    6.551        2.249
+================  ============  =======  ===========  ===========
+
+With the arcs off, every bound reports no path (``bad-reset-paths``), and a
+bound cut to 0.05 ns fails with slack -5.687 ns.
+
+7 Not Done
+==========
+
+No ``make signoff`` from a clean checkout has run at commit 342e4da or
+later, so the database of section 5 was not rebuilt by one command at one
+commit. The release bars were not run. The tests leave out a frame already
+running at the second edge after ``ring_stop_ack`` falls, a frame cut by a
+stop before bit 47, and a stop command under a ring reset. ``count-reset``
+runs on RTL alone.

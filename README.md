@@ -8,161 +8,106 @@ samples on a 62.5 MHz output clock. A 20 MHz serial register ring configures
 it. The block is one flat level, `tonopah_src`, in sky130hd with six
 `sky130_sram_1kbyte_1rw1r_32x256_8` history banks.
 
-![Routed tonopah_src](runs/final_r11.png)
+![Routed tonopah_src](runs/final_r15.png)
 
-The block is signed off. Run R11 (`runs/11_eco_closure.rst`) took the routed
-database of R10 through the ECO stage, which closed R10's last misses, and
-`make signoff SIGNOFF_FLAGS=--record` at commit e45b808 ended with
-`SIGNOFF PASS tonopah_src: 29 passed`. Run R12 (`runs/12_clean_rebuild.rst`)
-repeated `make signoff SIGNOFF_FLAGS=--record` from an empty build folder on
-a fresh clone (flow of commit ab700ad). Every database matched R11's byte for
-byte, and R12 ended with the same `SIGNOFF PASS` and wrote the same
-`runs/signoff.csv`. The project's own checks pass on the final database of
-both runs: floorplan and utilization, clock insertion and skew at every
-corner, scan shift through all ten chains, netlist latency, the four-state
-run and every bad-input case. The RTL is frozen at commit 34c9e87, with two
-changes after the freeze for R9's reports (commit 4a517be, specification
-6.5), and the outline is fixed at 45% utilization of the frozen design. The
-block is flat, so no flat timing across a hierarchy is needed.
+## State
 
-The figures below come from R11, and R12 gave each of them again. The
-release bars (`signoff run signoff/tonopah_src.toml --release`) passed on
-the same final database at commit 8d4d34e, with 30 checks. Release 1.0 is
-commit 3ab7caa (`doc/release.rst`). It is rebuilt and signed off again by
-`git checkout 3ab7caa` and `make signoff` from an empty build folder.
+The block is laid out again with the RTL of commit cad5415, which repairs
+four faults found at the ports: ring frames lost at the edges of a ring stop,
+a ring reset that stopped a running domain or restarted it on reset values,
+and a drop count read across a sample reset that could mix old and cleared
+bits (specification 6.5, run record `runs/15_ring_reset_repair.rst`). Each
+fault has a test that failed on the earlier RTL and passes now
+(`test=ring_open`, `test=ring_close`, `test=ring_reset`, `make count-reset`).
 
-## Release 1.1, in progress
+Run R15 took that RTL through the flow as it stands, with the spare cells of
+release 1.1, from an empty build folder (flow inputs of commit eda9ee0). At
+commit 342e4da, `signoff run signoff/tonopah_src.toml -j 8 --record` on its
+final database ended with
 
-Release 1.1 keeps the RTL of 1.0 and changes the flow and the hand-off. It is
-not signed off: no `make signoff SIGNOFF_FLAGS=--record` from a clean
-checkout has run on it. The changes below have landed, each with the run
-that measured it (`runs/13_release11_trials.rst`,
-`runs/14_release11_pass.rst`).
+    SIGNOFF PASS tonopah_src: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
-- Spare cells (specification 6.6): a flow stage before detailed placement
-  puts 134 clusters of ten spares and a tie cell over every logic region,
-  1,340 spares or 2.01% of the logic cells, with every logic cell within
-  131.4 um of a cluster (R14, `make spare-check` on the placed database).
-  The spare flops take the gated clock of the nearest register, because a
-  tied clock pin leaves them unclocked. The clusters are marked in
-  `runs/placed_r14.png` and in the routed layout `runs/final_r14.png`
-  (`make picture`). The plan's review is section 4 of
-  `doc/design_review.rst`.
-- The sample tree cuts leaves and branches inside zones clear of the bank
-  halos (specification 6.3.1, design review CR-5). On the 1.0 placement no
-  leaf or branch net crosses a halo (14 did), and skew at ss at global route
-  fell from 0.469 to 0.375 ns (R13).
-- The bank rows stand 0.18 um lower, so that the SRAM obstructions end on a
-  global-route grid line (specification 6.1). The first global route has no
-  overflow (R13 trial: 90 before, R14: 0), and no read net is detoured.
-- Global route repairs again after the antenna repair, which had left a
-  diode-laden Farrow net 1.2 ns short, and holds the trunk cells while the
-  diodes go in. R14 ends global route at +0.052 ns setup at ss and +0.108 ns
-  hold at ff.
-- The hand-off models carry the derates, in a late and an early view per
-  corner. On the rebuilt 1.0 database every port at ss, tt and ff is within
-  0.3 ps of sign-off and none is optimistic (R13, `make model-compare`), a
-  hand-cut view fails, and a two-instance read-back agrees
-  (`doc/integration.rst` section 10).
+and every one of the project's own checks passed on that database. The
+database is not yet the product of one `make signoff` from a clean checkout
+at one commit, so the block is not signed off:
 
-R14 took the 1.1 flow of commit 427ada6 through the detailed route, the
-antenna and ECO stages and sign-off in one build folder. The detailed route
-ended with no violation, the ECO stage guided no read net, and sign-off
-passed every check but the record, since the spares add 2.0% of cell area
-to the figures recorded for 1.0:
+- `make signoff SIGNOFF_FLAGS=--record` at commit 9806828, on the R15 flow
+  databases, failed on one net left in two pieces by the antenna stage
+  (routing, LVS, parasitics) and on five reset path bounds that match no
+  path with the timer's set and clear arcs off (exceptions).
+- Commit 342e4da moves those bounds to `constraints/tonopah_src_reset_arcs.sdc`,
+  which only the reset path check reads, and adds the flow stage
+  `repair_opens` after the ECO stage. The stage was run on R15's `eco.odb`
+  (`make -o build/flow/eco.odb gds`): it found the one open net, routed it
+  again and left none. `make` would otherwise rebuild every stage, since the
+  functional constraints' text changed; their timing did not, because the
+  moved bounds matched no path. The own checks ran target by target with the
+  same `-o`, so that no stage was remade.
+- The next run is `make signoff SIGNOFF_FLAGS=--record` from a clean
+  checkout at the current commit, which rebuilds the layout with the new
+  stage.
 
-    SIGNOFF FAIL tonopah_src (not signed off): 29 passed; failed: record; not applicable: frozen, rebuilt, levels, faults
+The figures below come from R15 at commit 342e4da. Release 1.0 is commit
+3ab7caa (`doc/release.rst`), signed off by R11 and R12 with
+`SIGNOFF PASS tonopah_src: 29 passed`; it is rebuilt by `git checkout 3ab7caa`
+and `make signoff` from an empty build folder.
 
-R14 gave setup +0.227 ns at ss, hold +0.050 ns at ff, clock pin slew
-107.3 ps at tt, sample skew 0.545 ns on sign-off's figure, 80,065 placed
-cells, 49.4% utilization, 3,503 mm of wire and 127.8 mW in the workload
-(estimate), against R11's +0.149 ns, +0.092 ns, 132.7 ps, 0.541 ns, 78,263
-cells, 48.4%, 3,530 mm and 128.9 mW. On the R14 final database the spare
-check, the floorplan and clock checks, netlist latency, the four-state run
-and the scan shift (after its chain tracer learned to leave out the spare
-flops) passed, and the hand-off views matched sign-off on all 915 port
-checks with none optimistic (`models-final`).
-
-Open for 1.1:
-
-- The sample tree still needs the ECO guard. Before the ECO stage of R14 the
-  sample registers spread over 0.586 ns at ss and the latest reached
-  3.512 ns, against the aims of 0.5 ns and 3.5 ns. All nine late flops hung
-  on one leaf below the gap between banks 1 and 2, whose tap net drops
-  through the gap and was routed 1,759 um against 805 um at global route.
-  The ECO step moved the nine flops.
-- The release run, one `make signoff SIGNOFF_FLAGS=--record` from a clean
-  checkout at one commit, with the own checks (the spare check and the
-  hand-off models among them) and the release bars, has not run. Neither has
-  the 1.1 release note.
-- The cases of the spare-cell review that the plan accepts (design review
-  section 4).
-- The stop and restart test has not run on the netlists of the 1.1 layout.
-  On RTL it passes at seeds 1 to 20, of which sign-off runs seed 1 (stop and
-  restart report, section 5).
-
-## Targets and results of release 1.0
+## Targets and results
 
 Each figure names the run that produced it. Run records are in `runs/`.
 Figures that rest on the SRAMs' typical-only timing model are estimates.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Input throughput | 330 MS/s | 330.006 MS/s | R11 sign-off, bench `test=workload` on RTL | met |
-| Output throughput | 165 MS/s | 165.003 MS/s | R11 sign-off, bench `test=workload` on RTL | met |
-| Stop/restart test | 40 randomized events in under 50,000 clocks | 48 randomized events in 27,305 clocks at seed 1, with 35 fixed events counted apart (25,137 clocks), and 48 in 19,859 clocks on the RTL of commit cad5415 | bench `test=stops` on RTL (`signoff run signoff/tonopah_src.toml --only bench` at commit 0475fd4), final netlist of the 1.1 layout not yet run | met on RTL, final netlist not yet run |
-| Wideband latency | fixed, at most 18 clocks | 12 clocks at D = 2 and 4 | `make latency` on RTL (CI), `make latency-netlist` on the R11 final netlist | met |
-| Control outputs after reset | never unknown | no unknown over 14,615 cycles | `make xprop` (CI), `make xprop-netlist` on the R11 final netlist | met |
-| Scan shift | every chain | 10 chains, 7,388 flops, every chain shifts | `make scan-shift` on the R11 final netlist | met |
-| Coverage | 90% of lines and branches | 100% and 100% | R11 sign-off | met |
-| Mutants | sign-off bars | 86.7% of all, 85.0% of control | R11 sign-off | met |
-| Equivalence, structure | proved, clean | 6/6, 6/6 | R11 sign-off | met |
-| Crossings | every crossing listed | 13/13 | R11 sign-off | met |
-| Utilization at start | 45% | 45.0% at the floorplan, 48.4% final | R8 floorplan, R11 `floorplan-check-final` | met |
-| Setup at ss with OCV | 0 ns slack | +0.149 ns | R11 sign-off | met |
-| Hold at ss and ff | 0 ns slack | +0.092 ns at ff in both modes | R11 sign-off | met |
-| Recovery and removal | met at both corners | recovery +4.495 ns at ss, removal +0.111 ns at ff (worst reset pins) | R11 final database with sign-off's SPEF | met |
-| Half-cycle SRAM read | met at ss | +1.902 ns at ss (estimate) | R11 final database with sign-off's SPEF | met |
-| Insertion delay | 3.5 / 3.0 / 3.0 ns | 3.238 / 1.612 / 1.398 ns at ss (estimate) | R11 `clock-report-final` on the sign-off SPEF | met |
-| Skew | 0.6 ns | 0.541 / 0.136 / 0.078 ns at ss (estimate) | R11 `clock-report-final` | met |
-| Clock pin slew | sign-off limit 150 ps | 132.7 ps at tt | R11 sign-off | met |
-| Slew and capacitance | sign-off limits | none over, 19 of 19 items | R11 sign-off | met |
-| Routing | no violation, open or short | none; 3,530 mm of wire | R11 sign-off | met |
-| Antennas | none | none | R11 sign-off | met |
-| DRC and LVS | clean | clean | R11 sign-off | met |
-| Static IR drop | 3% a rail, SRAMs at 6 mW | 0.47% (8.5 mV) | R11 sign-off | met |
-| Outline | at most 4,143,000 um2 | 4,142,933 um2 (2,863.04 by 1,447.04 um) | R11 sign-off | met |
-| Power | reported | 128.9 mW in the workload (estimate) | R11 sign-off | reported |
+| Input throughput | 330 MS/s | 330.006 MS/s | R15 sign-off, bench `test=workload` on RTL | met |
+| Output throughput | 165 MS/s | 165.003 MS/s | R15 sign-off, bench `test=workload` on RTL | met |
+| Stop/restart test | 40 randomized events in under 50,000 clocks | 48 randomized events in 19,859 clocks at seed 1, with 35 fixed events counted apart (25,050 clocks); seeds 1 to 20 pass on RTL | bench `test=stops` on RTL, and on the synthesized and R15 final netlists from three random starts and all ones (R15 sign-off, gatesim) | met |
+| Wideband latency | fixed, at most 18 clocks | 12 clocks at D = 2 and 4 | `make latency` on RTL (CI), `latency-netlist` on the R15 final netlist | met |
+| Control outputs after reset | never unknown | no unknown over 14,615 cycles | `make xprop` (CI), `xprop-netlist` on the R15 final netlist | met |
+| Scan shift | every chain | 10 chains, 7,465 flops, every chain shifts | `scan-shift` on the R15 final netlist | met |
+| Coverage | 90% of lines and branches | 100% and 100% | R15 sign-off | met |
+| Mutants | sign-off bars | 90.0% of all, 85.0% of control | R15 sign-off (`runs/16_mutant_survivors.rst`) | met |
+| Equivalence, structure | proved, clean | 6/6, 6/6 | R15 sign-off | met |
+| Crossings | every crossing listed | 14/14 | R15 sign-off | met |
+| Reset paths through set and clear arcs | constraints' bounds | every bound met at ss, tt and ff; least slack +0.702 ns (ring reset into the output command synchronizer, at ss) | `reset-paths` on the R15 final database with sign-off's SPEF | met |
+| Utilization at start | 45% | 45.0% at the floorplan, 49.0% final | R8 floorplan, R15 `floorplan-check-final` | met |
+| Setup at ss with OCV | 0 ns slack | +0.312 ns | R15 sign-off | met |
+| Hold at ss and ff | 0 ns slack | +0.102 ns at ff in both modes | R15 sign-off | met |
+| Recovery and removal | met at both corners | met (sign-off's slack check, every mode and corner) | R15 sign-off | met |
+| Insertion delay | 3.5 / 3.0 / 3.0 ns | 3.285 / 1.632 / 1.564 ns at ss (estimate) | R15 `clock-report-final` on the sign-off SPEF | met |
+| Skew | 0.6 ns | 0.526 / 0.095 / 0.096 ns at ss (estimate) | R15 `clock-report-final` | met |
+| Clock pin slew | sign-off limit 150 ps | 103.9 ps at tt | R15 sign-off | met |
+| Slew and capacitance | sign-off limits | none over, 19 of 19 items | R15 sign-off | met |
+| Routing | no violation, open or short | none; 3,500 mm of wire | R15 sign-off | met |
+| Antennas | none | none | R15 sign-off | met |
+| DRC and LVS | clean | clean | R15 sign-off | met |
+| Static IR drop | 3% a rail, SRAMs at 6 mW | 0.47% (8.5 mV) | R15 sign-off | met |
+| Outline | at most 4,143,000 um2 | 4,142,933 um2 (2,863.04 by 1,447.04 um) | R15 sign-off | met |
+| Spare cells | specification 6.6 | 141 clusters, 1,410 spares (2.08% of logic cells), every logic cell within 125.9 um | R15 `spare-check-final` | met |
+| Power | reported | 130.5 mW in the workload (estimate) | R15 sign-off | reported |
 
-## Closed and open
+## Open
 
-Closed by R10 and R11, each with its record in `runs/`:
-
-- setup at ss (the decoded stage count and repair to a slew margin) and hold
-  in scan shift (hold repair under the shift constraints at both corners);
-- the sample clock tree: clock pin slew at tt, insertion delay at every
-  corner (specification 6.3, reviewed in `doc/design_review.rst` section 3)
-  and, after the ECO moved five flops off a branch that crossed bank 1, skew;
-- the three tie nets, removed in the RTL, with tie fanout repair in the flow;
-- correlation of the flow's timing with sign-off's (`runs/08_correlation.rst`):
-  the flow extracts with the kit's rules, and its ECO reading (+0.149 ns)
-  equals sign-off's;
-- detailed routes restarted on a routed database (`runs/09_reroute.rst`);
-- antennas at the SRAM inputs (a buffer beside each pin), slew and load on
-  the diode-laden nets (ECO repair on extracted parasitics) and the two
-  detoured read nets (direct route guides), all in the ECO stage.
-
-Nothing is open in the sign-off or in the project's own checks of release
-1.0. Its flow carries three weaknesses, which the 1.1 flow removes at their
-causes (section above):
-
-- The tree stage cuts leaves by location alone, so a leaf can lie across a
-  bank from its branch (design review CR-5). The ECO corrects the arrivals
-  afterwards.
-- The global router counts about one free met4 track up from each gcell
-  column along a bank's read edge, so a read net can be led round. The ECO
-  gives such nets direct guides.
-- The timing models of the hand-off leave out the 5% OCV derate.
+- The clean-checkout `make signoff SIGNOFF_FLAGS=--record` at one commit
+  (section above), and with it the release bars of 1.1 and its release note.
+  `doc/release.rst` still describes release 1.0.
+- The sample tree's aim of 0.5 ns skew before the ECO stage: R15 reached
+  0.551 ns there (the limit is 0.6 ns) and the ECO stage moved no flop.
+- The spare-cell review cases that the plan accepts (design review
+  section 4).
+- Cases the new tests leave out: a frame already running at the second edge
+  after `ring_stop_ack` falls, a frame cut by a stop before bit 47, and a
+  stop command under a ring reset, where either outcome is allowed.
+  `make count-reset` runs on RTL alone, since it forces the Gray bits inside
+  the design.
+- The stop test's judgement of which words a sample stop loses uses the
+  latency figures of specification 2.8; at DECIM fields 3 to 7 it is
+  checked only by `test=settings`, whose segments end after every word is
+  out.
+- Six mutants survive and are judged equivalent (`runs/16_mutant_survivors.rst`);
+  sign-off still lists them as survivors.
+- The reset bound into the output command synchronizer has the least
+  margin, +0.702 ns at ss, on a net that crosses the die.
 
 ## Documents
 
