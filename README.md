@@ -73,7 +73,8 @@ Figures that rest on the SRAMs' typical-only timing model are estimates.
 | Utilization at start | 45% | 45.0% at the floorplan, 49.0% final | R8 floorplan, R15 `floorplan-check-final` | met |
 | Setup at ss with OCV | 0 ns slack | +0.312 ns | R15 sign-off | met |
 | Hold at ss and ff | 0 ns slack | +0.102 ns at ff in both modes | R15 sign-off | met |
-| Recovery and removal | met at both corners | met (sign-off's slack check, every mode and corner) | R15 sign-off | met |
+| Recovery and removal | met at both corners | recovery +6.002 ns at ss, removal +0.159 ns at ff (worst reset pins) | R15 final database with sign-off's SPEF (Integration Notes 9) | met |
+| Half-cycle SRAM read | met at ss | +3.268 ns at ss (estimate) | R15 final database with sign-off's SPEF | met |
 | Insertion delay | 3.5 / 3.0 / 3.0 ns | 3.285 / 1.632 / 1.564 ns at ss (estimate) | R15 `clock-report-final` on the sign-off SPEF | met |
 | Skew | 0.6 ns | 0.526 / 0.095 / 0.096 ns at ss (estimate) | R15 `clock-report-final` | met |
 | Clock pin slew | sign-off limit 150 ps | 103.9 ps at tt | R15 sign-off | met |
