@@ -305,7 +305,7 @@ that moves late flops (CR-5 to CR-10). The cases below were found.
 
 The spare-cell plan (specification 6.6) was read against the requirements
 alone before the spares were built into the flow. The cases below were
-found. The statuses give what the flow and its checks show so far.
+found. The statuses give what the flow and its checks show.
 
 .. list-table::
    :header-rows: 1
@@ -326,8 +326,8 @@ found. The statuses give what the flow and its checks show so far.
        domain's root clock gate, never a free-running clock. An ECO that
        needs another domain moves the clock pin in metal.
      - spare check, clock pin on a design clock net
-     - 129 clusters on the sample clock, 3 on the output clock and 3 on the
-       ring clock at insertion. A minimum count of flops for each domain at
+     - 137 clusters on the sample clock, 2 on the output clock and 2 on the
+       ring clock at insertion (R17). A minimum count of flops for each domain at
        each crossing is not planned.
    * - SP-2
      - A spare flop used by an ECO is in no scan chain, and its reset is
@@ -369,15 +369,14 @@ found. The statuses give what the flow and its checks show so far.
        The spare check on the final database counts the whole mix in every
        cluster.
      - ``spare-check-final``
-     - every cluster with the whole mix on the R14 final database
+     - every cluster with the whole mix on the R17 final database
    * - SP-7
      - The spares' unloaded outputs, constant inputs and held resets reach
        sign-off items other than the unclocked-register check.
      - medium
      - The spare flops are clocked, and the whole sign-off judges the rest.
      - sign-off
-     - R14 sign-off with the spares: every check passed but the record,
-       which fails on the spares' 2.0% of cell area
+     - R17 sign-off with the spares passed, and so did the release bars
    * - SP-8
      - An ECO route of several hundred microns ending on a small spare gate
        can break the antenna rule after the base layers are frozen.
@@ -391,7 +390,7 @@ found. The statuses give what the flow and its checks show so far.
      - None. Neither the cell library nor the constraints set a fanout
        limit, and sign-off's slew and capacitance checks judge the net.
      - sign-off slew and capacitance
-     - 19 of 19 electrical items passed (R14)
+     - 19 of 19 electrical items passed (R17)
    * - SP-10
      - The share is counted on about 65,000 logic cells, not the 38,000 of
        the first estimate.
@@ -399,4 +398,5 @@ found. The statuses give what the flow and its checks show so far.
      - The specification counts the logic cells of the global placement,
        which is what an ECO draws on.
      - ``spare-check`` share item
-     - 1,350 spares, 2.06% of 65,476 logic cells at insertion
+     - 1,410 spares, 2.16% of 65,250 logic cells at insertion and 2.08%
+       of 67,800 on the final database (R17)

@@ -60,4 +60,5 @@ R15  eda9ee0  global rt.  +0.046  0       +0.128  0                       0.865 
 R15  eda9ee0  detail rt.                          0         0                         ``15_ring_reset_repair.rst``
 R15  9806828  sign-off    +0.312  0       +0.102            0    80,834   0.822       ``15_ring_reset_repair.rst`` (one open net, five exceptions)
 R16  22bd372  mutants                                                                 ``16_mutant_survivors.rst``
+R17  a1a1fa1  sign-off    +0.312  0       +0.102            0    80,834   0.822       ``17_release11_run.rst`` (release 1.1, clean checkout)
 ===  =======  ==========  ======  ======  ======  ========  ===  =======  ==========  ==================================================

@@ -12,50 +12,44 @@ it. The block is one flat level, `tonopah_src`, in sky130hd with six
 
 ## State
 
-The block is laid out again with the RTL of commit cad5415, which repairs
-four faults found at the ports: ring frames lost at the edges of a ring stop,
-a ring reset that stopped a running domain or restarted it on reset values,
-and a drop count read across a sample reset that could mix old and cleared
-bits (specification 6.5, run record `runs/15_ring_reset_repair.rst`). Each
-fault has a test that failed on the earlier RTL and passes now
-(`test=ring_open`, `test=ring_close`, `test=ring_reset`, `make count-reset`).
+Release 1.1 is signed off. It is built from commit a1a1fa1: a fresh clone of
+that commit with an empty build folder ran
 
-Run R15 took that RTL through the flow as it stands, with the spare cells of
-release 1.1, from an empty build folder (flow inputs of commit eda9ee0). At
-commit 342e4da, `signoff run signoff/tonopah_src.toml -j 8 --record` on its
-final database ended with
+    make signoff SIGNOFF_FLAGS=--record
+
+in 3 h 10 min (run R17, `runs/17_release11_run.rst`), which ended with
 
     SIGNOFF PASS tonopah_src: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
-and every one of the project's own checks passed on that database. The
-database is not yet the product of one `make signoff` from a clean checkout
-at one commit, so the block is not signed off:
+and with every one of the project's own checks passed on the final
+database. The release bars, `signoff run signoff/tonopah_src.toml --release`
+on the same database and commit, passed with
+`SIGNOFF PASS tonopah_src: 30 passed`. Every flow database of R17 equals
+that of run R15 byte for byte, so the R15 figures below are R17's as well.
+`doc/release.rst` is the release note. `git checkout a1a1fa1` and
+`make signoff` from an empty build folder rebuild release 1.1.
 
-- `make signoff SIGNOFF_FLAGS=--record` at commit 9806828, on the R15 flow
-  databases, failed on one net left in two pieces by the antenna stage
-  (routing, LVS, parasitics) and on five reset path bounds that match no
-  path with the timer's set and clear arcs off (exceptions).
-- Commit 342e4da moves those bounds to `constraints/tonopah_src_reset_arcs.sdc`,
-  which only the reset path check reads, and adds the flow stage
-  `repair_opens` after the ECO stage. The stage was run on R15's `eco.odb`
-  (`make -o build/flow/eco.odb gds`): it found the one open net, routed it
-  again and left none. `make` would otherwise rebuild every stage, since the
-  functional constraints' text changed; their timing did not, because the
-  moved bounds matched no path. The own checks ran target by target with the
-  same `-o`, so that no stage was remade.
-- The next run is `make signoff SIGNOFF_FLAGS=--record` from a clean
-  checkout at the current commit, which rebuilds the layout with the new
-  stage.
+Release 1.1 carries the RTL of commit cad5415, which repairs four faults
+found at the ports: ring frames lost at the edges of a ring stop, a ring
+reset that stopped a running domain or restarted it on reset values, and a
+drop count read across a sample reset that could mix old and cleared bits
+(specification 6.5, run record `runs/15_ring_reset_repair.rst`). Each fault
+has a test that failed on the earlier RTL and passes now (`test=ring_open`,
+`test=ring_close`, `test=ring_reset`, `make count-reset`). It also adds spare
+cells, a sample tree cut inside the bank halos' zones, bank rows placed for
+the read-edge routing, hand-off views with the derates, and a flow stage
+that routes again any net left in pieces.
 
-The figures below come from R15 at commit 342e4da. Release 1.0 is commit
-3ab7caa (`doc/release.rst`), signed off by R11 and R12 with
+Release 1.0 is commit 3ab7caa, signed off by R11 and R12 with
 `SIGNOFF PASS tonopah_src: 29 passed`; it is rebuilt by `git checkout 3ab7caa`
 and `make signoff` from an empty build folder.
 
 ## Targets and results
 
 Each figure names the run that produced it. Run records are in `runs/`.
-Figures that rest on the SRAMs' typical-only timing model are estimates.
+R17 at commit a1a1fa1 rebuilt R15's database and gave the same sign-off
+figures and own-check results. Figures that rest on the SRAMs'
+typical-only timing model are estimates.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
@@ -89,11 +83,10 @@ Figures that rest on the SRAMs' typical-only timing model are estimates.
 
 ## Open
 
-- The clean-checkout `make signoff SIGNOFF_FLAGS=--record` at one commit
-  (section above), and with it the release bars of 1.1 and its release note.
-  `doc/release.rst` still describes release 1.0.
-- The sample tree's aim of 0.5 ns skew before the ECO stage: R15 reached
-  0.551 ns there (the limit is 0.6 ns) and the ECO stage moved no flop.
+- The sample tree's aim of 0.5 ns skew before the ECO stage: the best of
+  three tree plans (R13, R14, R15) reached 0.551 ns there, which R17
+  repeats (the limit is 0.6 ns), and the ECO stage moved no flop. Run
+  record R18 traces what limits it.
 - The spare-cell review cases that the plan accepts (design review
   section 4).
 - Cases the new tests leave out: a frame already running at the second edge
