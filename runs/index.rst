@@ -61,4 +61,8 @@ R15  eda9ee0  detail rt.                          0         0                   
 R15  9806828  sign-off    +0.312  0       +0.102            0    80,834   0.822       ``15_ring_reset_repair.rst`` (one open net, five exceptions)
 R16  22bd372  mutants                                                                 ``16_mutant_survivors.rst``
 R17  a1a1fa1  sign-off    +0.312  0       +0.102            0    80,834   0.822       ``17_release11_run.rst`` (release 1.1, clean checkout)
+R18  a1a1fa1  clock tree  +0.029  0       +0.108                                      ``18_sample_skew_limit.rst`` (trial 1, tap rule, not landed)
+R18  a1a1fa1  global rt.  -0.807  -0.881  +0.117  0                       0.862       ``18_sample_skew_limit.rst`` (trial 1)
+R18  a1a1fa1  clock tree  +0.046  0       +0.110                                      ``18_sample_skew_limit.rst`` (trial 2, wire estimate, not landed)
+R18  a1a1fa1  global rt.  +0.028  0       +0.119  0                       0.860       ``18_sample_skew_limit.rst`` (trial 2)
 ===  =======  ==========  ======  ======  ======  ========  ===  =======  ==========  ==================================================

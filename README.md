@@ -86,7 +86,13 @@ typical-only timing model are estimates.
 - The sample tree's aim of 0.5 ns skew before the ECO stage: the best of
   three tree plans (R13, R14, R15) reached 0.551 ns there, which R17
   repeats (the limit is 0.6 ns), and the ECO stage moved no flop. Run
-  record R18 traces what limits it.
+  record R18 traces what limits it: a tap placed over bank 3, whose net was
+  routed 1,499 um against a 1,158 um estimate, the tree stage's met3-only
+  estimate of the met4 tap drops, and the 1.3 mm feed net of the sample
+  controllers' free-running group. A candidate tree stage change,
+  `flow/candidates/sample_tree_tap_rule.patch` (not in the flow), took the
+  spread at global route from 0.444 to 0.355 ns on R15's placement; it has
+  not been routed in detail.
 - The spare-cell review cases that the plan accepts (design review
   section 4).
 - Cases the new tests leave out: a frame already running at the second edge
