@@ -599,6 +599,10 @@ module tonopah_src_tb;
   bit          ring_cut = 1'b0;
   logic        ring_ack_before = 1'b0;
   logic        ring_request_before = 1'b0;
+  logic        ring_open_marker = 1'b0;
+  int          ring_opens = 0;
+  int          frame_bit_index = 0;
+  event        frame_bit;
   event        frame_last_bit;
 
   // Register copies
@@ -634,6 +638,12 @@ module tonopah_src_tb;
       // Acknowledge falls only with the request low
       if (ring_ack_before === 1'b1 && ack_now === 1'b0 && ring_request_before !== 1'b0)
         fail("ring_stop_ack fell at an edge with ring_stop_req high");
+
+      // Marker at the edge after the acknowledge fell
+      if (ring_ack_before === 1'b1 && ack_now === 1'b0) begin
+        ring_open_marker = ring_in_frame;
+        ring_opens++;
+      end
       if (ack_now !== 1'b0 && ack_now !== 1'b1)
         fail("ring_stop_ack unknown");
     end
@@ -653,10 +663,19 @@ module tonopah_src_tb;
     ring_cut = 0;
     for (int i = 0; i < 48; i++) begin
       @(posedge clk_ring);
+
+      // Each bit driven here is sampled at the next edge. A bit 0 sampled
+      // at or before the second edge after ring_stop_ack falls makes the
+      // whole frame lost.
+      if (i == 0 && ring_stop_ack !== 1'b0)
+        ring_cut = 1;
+
       ring_in_frame <= #(DRIVE_DELAY) 1'b1;
       ring_in_data <= #(DRIVE_DELAY) frame[i];
       ring_drive_live <= live && !ring_cut;
       ring_drive_position <= i;
+      frame_bit_index = i;
+      ->frame_bit;
       if (i == 47)
         ->frame_last_bit;
     end
@@ -2048,13 +2067,107 @@ module tonopah_src_tb;
     end
   endtask
 
+  // A write or read of CONTROL whose bit at the second edge after
+  // ring_stop_ack falls is the given position. A negative position puts
+  // bit 0 that many edges later, less one.
+  task automatic frame_at_stop_end(input int position, input bit write);
+    logic [2:0]  field;
+    logic [47:0] returned;
+    int          start;
+
+    @(posedge clk_ring);
+    ring_stop_req <= #(DRIVE_DELAY) 1'b1;
+    wait_ring_ack(1'b1, 20, "ring stop before a frame across its end");
+    wait_ring_clocks(random_range(1, 4));
+    field = control_copy + 3'(random_range(1, 7));
+
+    // The request is first sampled low one edge after it is driven, and
+    // the acknowledge falls one edge later
+    start = 2 - position;
+    if (start > 0) begin
+      @(posedge clk_ring);
+      ring_stop_req <= #(DRIVE_DELAY) 1'b0;
+      repeat (start - 1) @(posedge clk_ring);
+      ring_frame(8'h00, write, ADDR_CONTROL, {29'd0, field}, 1'b1, returned);
+    end else begin
+      fork
+        ring_frame(8'h00, write, ADDR_CONTROL, {29'd0, field}, 1'b1, returned);
+        begin
+          do @(frame_bit); while (frame_bit_index != -start);
+          ring_stop_req <= #(DRIVE_DELAY) 1'b0;
+        end
+      join
+    end
+
+    if (ring_open_marker !== (position >= 0) || ring_cut != (position >= 0))
+      fail($sformatf("ring_stop_ack did not fall two edges after ring_stop_req was sampled low (bit %0d)",
+                     position));
+    if (!ring_cut) begin
+      if (write)
+        control_copy = field;
+      if (returned !== {29'd0, control_copy, ADDR_CONTROL, write, 8'hFF})
+        fail($sformatf("frame from bit 0 at the %0d edge after ring_stop_ack fell returned %012h",
+                       1 - position, returned));
+    end
+    ring_expect(ADDR_CONTROL, {29'd0, control_copy});
+  endtask
+
+  // The same after rst_ring_n, with bit 0 sampled the given number of edges
+  // after the second edge that follows the release
+  int frames_lost_at_open = 0;
+  int frames_handled_at_open = 0;
+
+  task automatic frame_at_reset_end(input int start, input bit write);
+    logic [2:0]  field;
+    logic [47:0] returned;
+
+    @(posedge clk_ring);
+    ring_reset_at(real'(random_range(5, 45)), real'(random_range(30, 120)));
+    field = 3'(random_range(1, 7));
+    repeat (start) @(posedge clk_ring);
+    ring_frame(8'h00, write, ADDR_CONTROL, {29'd0, field}, 1'b1, returned);
+    wait_ring_open("a frame across the end of a ring reset");
+
+    if (ring_cut) begin
+      frames_lost_at_open++;
+    end else begin
+      frames_handled_at_open++;
+      if (write)
+        control_copy = field;
+      if (returned !== {29'd0, control_copy, ADDR_CONTROL, write, 8'hFF})
+        fail($sformatf("frame from the %0d edge after a ring reset returned %012h", start + 2, returned));
+    end
+    if (ring_cut != ring_open_marker)
+      fail("a frame judged lost by ring_stop_ack does not run at the second edge after its fall");
+    ring_expect(ADDR_CONTROL, {29'd0, control_copy});
+  endtask
+
   task automatic run_ring_open();
+    int positions [9] = '{47, 46, 24, 5, 2, 1, 0, -1, -2};
+
     for (int late = 0; late < 2; late++) begin
       first_frame(0, late[0], 1);
       first_frame(0, late[0], 0);
       first_frame(1, late[0], 1);
       first_frame(1, late[0], 0);
     end
+    check_config();
+
+    // Frames already running as the domain opens
+    foreach (positions[i]) begin
+      frame_at_stop_end(positions[i], 1);
+      if (positions[i] >= 0 && positions[i] <= 2)
+        frame_at_stop_end(positions[i], 0);
+    end
+    for (int start = 0; start < 8; start++) begin
+      frame_at_reset_end(start, 1);
+      if (start < 2)
+        frame_at_reset_end(start, 0);
+    end
+    $display("ring_open: %0d frames lost and %0d handled across the end of a ring reset",
+             frames_lost_at_open, frames_handled_at_open);
+    if (frames_lost_at_open == 0 || frames_handled_at_open == 0)
+      fail("frames across the end of a ring reset did not reach both sides of the opening edge");
     check_config();
   endtask
 
