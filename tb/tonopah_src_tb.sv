@@ -666,8 +666,11 @@ module tonopah_src_tb;
 
       // Each bit driven here is sampled at the next edge. A bit 0 sampled
       // at or before the second edge after ring_stop_ack falls makes the
-      // whole frame lost.
+      // whole frame lost, and a bit sampled after the last gated edge of a
+      // ring stop cuts the frame from that bit on.
       if (i == 0 && ring_stop_ack !== 1'b0)
+        ring_cut = 1;
+      if (ring_stop_req !== 1'b0)
         ring_cut = 1;
 
       ring_in_frame <= #(DRIVE_DELAY) 1'b1;
@@ -2175,31 +2178,59 @@ module tonopah_src_tb;
   // test=ring_close
   // ==========================================================================
 
-  // A write whose bit 47 is sampled with the first high ring_stop_req (late
-  // 0) or one or two clocks before it. The clock is disturbed in the stop.
-  task automatic stop_at_frame_end(input int late, input clock_mode_t mode, input logic [6:0] address,
-                                   input logic [31:0] data);
+  // A frame whose bit at the first edge that samples ring_stop_req high is
+  // the given position. Above 47 the request rises after the frame. The
+  // clock is disturbed in the stop.
+  task automatic stop_at_bit(input int position, input clock_mode_t mode, input bit write,
+                             input logic [6:0] address, input logic [31:0] data,
+                             input logic [31:0] value);
+    logic [47:0] returned;
+    logic [47:0] forwarded;
+
+    forwarded = {write ? data : value, address, write, 8'hFF};
     fork
-      ring_write(address, data);
+      ring_frame(8'h00, write, address, data, 1'b1, returned);
       begin
-        @(frame_last_bit);
-        wait_ring_clocks(late);
+        if (position <= 47) begin
+          do @(frame_bit); while (frame_bit_index != position);
+        end else begin
+          @(frame_last_bit);
+          wait_ring_clocks(position - 47);
+        end
         ring_stop_req <= #(DRIVE_DELAY) 1'b1;
+        wait_ring_ack(1'b1, 20, "ring stop in a frame");
+        ring_clock_mode = mode;
+        #(real'(random_range(200, 600)));
+        ring_clock_mode = CLOCK_RUN;
+        wait_ring_clocks(3);
+        ring_stop_req <= #(DRIVE_DELAY) 1'b0;
+        wait_ring_ack(1'b0, 20, "ring restart after a stop in a frame");
       end
     join
-    wait_ring_ack(1'b1, 20, "ring stop at the end of a frame");
-    ring_clock_mode = mode;
-    #(real'(random_range(200, 600)));
-    ring_clock_mode = CLOCK_RUN;
     wait_ring_clocks(3);
-    ring_stop_req <= #(DRIVE_DELAY) 1'b0;
-    wait_ring_ack(1'b0, 20, "ring restart after a stop at the end of a frame");
-    wait_ring_clocks(3);
+
+    // A cut frame leaves as far as its bit at the last gated edge
+    if (position >= 47) begin
+      if (returned !== forwarded)
+        fail($sformatf("frame to %02h with its bit 47 %0d edges before the last gated edge returned %012h",
+                       address, position - 47, returned));
+    end else begin
+      for (int i = 0; i <= position; i++)
+        if (returned_bits[i] !== forwarded[i]) begin
+          fail($sformatf("frame to %02h cut after bit %0d left with bit %0d wrong", address, position, i));
+          break;
+        end
+    end
   endtask
 
   task automatic run_ring_close();
+    int          cuts [9] = '{0, 1, 7, 8, 15, 16, 31, 45, 46};
+    logic [31:0] commands [4] = '{OUT_STOP, SMP_STOP, SMP_STOP, OUT_STOP};
+    int          command_cuts [4] = '{46, 3, 46, 8};
     logic [2:0]  field;
     logic [31:0] step;
+    logic [31:0] status;
+    int          segments_before;
 
     source_valid_percent = 90;
     reconfigure(small_field(), random_step());
@@ -2209,21 +2240,43 @@ module tonopah_src_tb;
     // Configuration writes
     for (int late = 0; late < 3; late++) begin
       field = control_copy + 3'(random_range(1, 7));
-      stop_at_frame_end(late, (late == 1) ? CLOCK_RUNT : CLOCK_HALT, ADDR_CONTROL, {29'd0, field});
+      stop_at_bit(47 + late, (late == 1) ? CLOCK_RUNT : CLOCK_HALT, 1'b1, ADDR_CONTROL, {29'd0, field}, 0);
       control_copy = field;
       ring_expect(ADDR_CONTROL, {29'd0, control_copy});
     end
     field = (control_copy == 3'd1) ? 3'd2 : 3'd1;
-    stop_at_frame_end(0, CLOCK_RUNT, ADDR_CONTROL, {29'd0, field});
+    stop_at_bit(47, CLOCK_RUNT, 1'b1, ADDR_CONTROL, {29'd0, field}, 0);
     control_copy = field;
     step = random_step();
-    stop_at_frame_end(0, CLOCK_HALT, ADDR_STEP, step);
+    stop_at_bit(47, CLOCK_HALT, 1'b1, ADDR_STEP, step, 0);
     step_copy = clamp_step(step);
     check_config();
 
+    // Writes and a read cut before bit 47
+    foreach (cuts[i]) begin
+      field = control_copy + 3'(random_range(1, 7));
+      stop_at_bit(cuts[i], i[0] ? CLOCK_RUNT : CLOCK_HALT, 1'b1, ADDR_CONTROL, {29'd0, field}, 0);
+      ring_expect(ADDR_CONTROL, {29'd0, control_copy});
+    end
+    stop_at_bit(20, CLOCK_HALT, 1'b1, ADDR_STEP, random_step(), 0);
+    stop_at_bit(46, CLOCK_RUNT, 1'b1, ADDR_STEP, random_step(), 0);
+    stop_at_bit(30, CLOCK_HALT, 1'b0, ADDR_ID, $urandom, ID_VALUE);
+    check_config();
+
+    // Cut commands to both running domains
+    foreach (commands[i]) begin
+      segments_before = segments.size();
+      stop_at_bit(command_cuts[i], i[0] ? CLOCK_RUNT : CLOCK_HALT, 1'b1, ADDR_COMMAND, commands[i], 0);
+      traffic(40, 80);
+      read_status(status);
+      if (status != 32'h0 || segments.size() != segments_before || smp_stop_ack !== 1'b0)
+        fail($sformatf("command %0h cut after bit %0d took effect (STATUS %08h)", commands[i],
+                       command_cuts[i], status));
+    end
+
     // Output stop command
     out_stop_window = 1;
-    stop_at_frame_end(0, CLOCK_HALT, ADDR_COMMAND, OUT_STOP);
+    stop_at_bit(47, CLOCK_HALT, 1'b1, ADDR_COMMAND, OUT_STOP, 0);
     wait_status(OUT_STOPPED | OUT_BUSY, OUT_STOPPED, "an output stop written as the ring stopped");
     out_stopped_confirmed = 1;
     traffic(100, 200);
