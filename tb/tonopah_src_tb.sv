@@ -2330,6 +2330,7 @@ module tonopah_src_tb;
     int          cancelled = 0;
     int          discard;
     int          overflow;
+    int          gaps_before;
 
     source_valid_percent = 90;
     reconfigure(small_field(), random_step());
@@ -2392,6 +2393,74 @@ module tonopah_src_tb;
       write_config(small_field(), random_step());
       sample_restart();
     end
+    traffic(200, 300);
+    expect_progress(progress_clocks(loaded_decim));
+    check_counters(discard, overflow);
+
+    // Sample stop to the running sample domain. The stop either commits and
+    // stands or has no effect, and the output domain runs on.
+    committed = 0;
+    cancelled = 0;
+    for (real delay = 12.3; delay < 85.0; delay += 6.0) begin
+      segments_before = segments.size();
+      command_with_reset(SMP_STOP, delay);
+      wait_sample_clocks(20);
+      read_status(status);
+      if (smp_stop_ack === 1'b1) begin
+        committed++;
+        ring_stop_flag = 1;
+        if (status != SMP_STOPPED || segments.size() != segments_before || current_segment != null)
+          fail($sformatf("sample stop committed at a ring reset %0.1f ns in, with STATUS %08h", delay, status));
+        expect_no_restart(60, $sformatf("after a stop committed at a ring reset %0.1f ns in", delay));
+        write_config(random_range(1, 2), random_step());
+        sample_restart();
+        wait_segment_running("a restart after a stop at a ring reset");
+        traffic(60, 120);
+      end else begin
+        cancelled++;
+        if (status != 32'h0 || segments.size() != segments_before || current_segment == null)
+          fail($sformatf("sample stop cancelled by a ring reset %0.1f ns in, with STATUS %08h", delay, status));
+        traffic(20, 60);
+      end
+    end
+    $display("ring_reset: %0d sample stops committed, %0d cancelled by the ring reset", committed, cancelled);
+    if (committed == 0 || cancelled == 0)
+      fail("ring resets across sample stop commands gave one outcome only");
+    expect_progress(progress_clocks(loaded_decim));
+
+    // Output stop to the running output domain. A cancelled stop must lose
+    // no word.
+    committed = 0;
+    cancelled = 0;
+    for (real delay = 24.3; delay < 113.0; delay += 8.0) begin
+      segments_before = segments.size();
+      gaps_before = gap_words;
+      out_stop_window = 1;
+      command_with_reset(OUT_STOP, delay);
+      wait_out_clocks(20);
+      read_status(status);
+      if (status[1]) begin
+        committed++;
+        out_stopped_confirmed = 1;
+        if (status != OUT_STOPPED || segments.size() != segments_before)
+          fail($sformatf("output stop committed at a ring reset %0.1f ns in, with STATUS %08h", delay, status));
+        traffic(60, 120);
+        read_status(status);
+        if (status != OUT_STOPPED)
+          fail($sformatf("output stop committed at a ring reset %0.1f ns in, then STATUS %08h", delay, status));
+        output_restart();
+      end else begin
+        cancelled++;
+        out_stop_window = 0;
+        traffic(20, 60);
+        if (status != 32'h0 || segments.size() != segments_before || gap_words != gaps_before)
+          fail($sformatf("output stop cancelled by a ring reset %0.1f ns in, with STATUS %08h and %0d words lost",
+                         delay, status, gap_words - gaps_before));
+      end
+    end
+    $display("ring_reset: %0d output stops committed, %0d cancelled by the ring reset", committed, cancelled);
+    if (committed == 0 || cancelled == 0)
+      fail("ring resets across output stop commands gave one outcome only");
     traffic(200, 300);
     expect_progress(progress_clocks(loaded_decim));
     check_counters(discard, overflow);
