@@ -96,11 +96,12 @@ Figures that rest on the SRAMs' typical-only timing model are estimates.
   0.551 ns there (the limit is 0.6 ns) and the ECO stage moved no flop.
 - The spare-cell review cases that the plan accepts (design review
   section 4).
-- Cases the new tests leave out: a frame already running at the second edge
-  after `ring_stop_ack` falls, a frame cut by a stop before bit 47, and a
-  stop command under a ring reset, where either outcome is allowed.
-  `make count-reset` runs on RTL alone, since it forces the Gray bits inside
-  the design.
+- `test=ring_reset` checks that a command under a ring reset either commits
+  whole or has no effect, but not which of the two each reset time gives.
+  The edge at which the target captures the command is not seen at the
+  ports, so a commit that needs the request one target clock less still
+  passes the bench. `make count-reset` runs on RTL alone, since it forces
+  the Gray bits inside the design.
 - The stop test's judgement of which words a sample stop loses uses the
   latency figures of specification 2.8; at DECIM fields 3 to 7 it is
   checked only by `test=settings`, whose segments end after every word is
