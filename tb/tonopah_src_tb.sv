@@ -599,6 +599,10 @@ module tonopah_src_tb;
   bit          ring_cut = 1'b0;
   logic        ring_ack_before = 1'b0;
   logic        ring_request_before = 1'b0;
+  logic        ring_open_marker = 1'b0;
+  int          ring_opens = 0;
+  int          frame_bit_index = 0;
+  event        frame_bit;
   event        frame_last_bit;
 
   // Register copies
@@ -634,6 +638,12 @@ module tonopah_src_tb;
       // Acknowledge falls only with the request low
       if (ring_ack_before === 1'b1 && ack_now === 1'b0 && ring_request_before !== 1'b0)
         fail("ring_stop_ack fell at an edge with ring_stop_req high");
+
+      // Marker at the edge after the acknowledge fell
+      if (ring_ack_before === 1'b1 && ack_now === 1'b0) begin
+        ring_open_marker = ring_in_frame;
+        ring_opens++;
+      end
       if (ack_now !== 1'b0 && ack_now !== 1'b1)
         fail("ring_stop_ack unknown");
     end
@@ -653,10 +663,22 @@ module tonopah_src_tb;
     ring_cut = 0;
     for (int i = 0; i < 48; i++) begin
       @(posedge clk_ring);
+
+      // Each bit driven here is sampled at the next edge. A bit 0 sampled
+      // at or before the second edge after ring_stop_ack falls makes the
+      // whole frame lost, and a bit sampled after the last gated edge of a
+      // ring stop cuts the frame from that bit on.
+      if (i == 0 && ring_stop_ack !== 1'b0)
+        ring_cut = 1;
+      if (ring_stop_req !== 1'b0)
+        ring_cut = 1;
+
       ring_in_frame <= #(DRIVE_DELAY) 1'b1;
       ring_in_data <= #(DRIVE_DELAY) frame[i];
       ring_drive_live <= live && !ring_cut;
       ring_drive_position <= i;
+      frame_bit_index = i;
+      ->frame_bit;
       if (i == 47)
         ->frame_last_bit;
     end
@@ -2048,7 +2070,84 @@ module tonopah_src_tb;
     end
   endtask
 
+  // A write or read of CONTROL whose bit at the second edge after
+  // ring_stop_ack falls is the given position. A negative position puts
+  // bit 0 that many edges later, less one.
+  task automatic frame_at_stop_end(input int position, input bit write);
+    logic [2:0]  field;
+    logic [47:0] returned;
+    int          start;
+
+    @(posedge clk_ring);
+    ring_stop_req <= #(DRIVE_DELAY) 1'b1;
+    wait_ring_ack(1'b1, 20, "ring stop before a frame across its end");
+    wait_ring_clocks(random_range(1, 4));
+    field = control_copy + 3'(random_range(1, 7));
+
+    // The request is first sampled low one edge after it is driven, and
+    // the acknowledge falls one edge later
+    start = 2 - position;
+    if (start > 0) begin
+      @(posedge clk_ring);
+      ring_stop_req <= #(DRIVE_DELAY) 1'b0;
+      repeat (start - 1) @(posedge clk_ring);
+      ring_frame(8'h00, write, ADDR_CONTROL, {29'd0, field}, 1'b1, returned);
+    end else begin
+      fork
+        ring_frame(8'h00, write, ADDR_CONTROL, {29'd0, field}, 1'b1, returned);
+        begin
+          do @(frame_bit); while (frame_bit_index != -start);
+          ring_stop_req <= #(DRIVE_DELAY) 1'b0;
+        end
+      join
+    end
+
+    if (ring_open_marker !== (position >= 0) || ring_cut != (position >= 0))
+      fail($sformatf("ring_stop_ack did not fall two edges after ring_stop_req was sampled low (bit %0d)",
+                     position));
+    if (!ring_cut) begin
+      if (write)
+        control_copy = field;
+      if (returned !== {29'd0, control_copy, ADDR_CONTROL, write, 8'hFF})
+        fail($sformatf("frame from bit 0 at the %0d edge after ring_stop_ack fell returned %012h",
+                       1 - position, returned));
+    end
+    ring_expect(ADDR_CONTROL, {29'd0, control_copy});
+  endtask
+
+  // The same after rst_ring_n, with bit 0 sampled the given number of edges
+  // after the second edge that follows the release
+  int frames_lost_at_open = 0;
+  int frames_handled_at_open = 0;
+
+  task automatic frame_at_reset_end(input int start, input bit write);
+    logic [2:0]  field;
+    logic [47:0] returned;
+
+    @(posedge clk_ring);
+    ring_reset_at(real'(random_range(5, 45)), real'(random_range(30, 120)));
+    field = 3'(random_range(1, 7));
+    repeat (start) @(posedge clk_ring);
+    ring_frame(8'h00, write, ADDR_CONTROL, {29'd0, field}, 1'b1, returned);
+    wait_ring_open("a frame across the end of a ring reset");
+
+    if (ring_cut) begin
+      frames_lost_at_open++;
+    end else begin
+      frames_handled_at_open++;
+      if (write)
+        control_copy = field;
+      if (returned !== {29'd0, control_copy, ADDR_CONTROL, write, 8'hFF})
+        fail($sformatf("frame from the %0d edge after a ring reset returned %012h", start + 2, returned));
+    end
+    if (ring_cut != ring_open_marker)
+      fail("a frame judged lost by ring_stop_ack does not run at the second edge after its fall");
+    ring_expect(ADDR_CONTROL, {29'd0, control_copy});
+  endtask
+
   task automatic run_ring_open();
+    int positions [9] = '{47, 46, 24, 5, 2, 1, 0, -1, -2};
+
     for (int late = 0; late < 2; late++) begin
       first_frame(0, late[0], 1);
       first_frame(0, late[0], 0);
@@ -2056,37 +2155,82 @@ module tonopah_src_tb;
       first_frame(1, late[0], 0);
     end
     check_config();
+
+    // Frames already running as the domain opens
+    foreach (positions[i]) begin
+      frame_at_stop_end(positions[i], 1);
+      if (positions[i] >= 0 && positions[i] <= 2)
+        frame_at_stop_end(positions[i], 0);
+    end
+    for (int start = 0; start < 8; start++) begin
+      frame_at_reset_end(start, 1);
+      if (start < 2)
+        frame_at_reset_end(start, 0);
+    end
+    $display("ring_open: %0d frames lost and %0d handled across the end of a ring reset",
+             frames_lost_at_open, frames_handled_at_open);
+    if (frames_lost_at_open == 0 || frames_handled_at_open == 0)
+      fail("frames across the end of a ring reset did not reach both sides of the opening edge");
+    check_config();
   endtask
 
   // ==========================================================================
   // test=ring_close
   // ==========================================================================
 
-  // A write whose bit 47 is sampled with the first high ring_stop_req (late
-  // 0) or one or two clocks before it. The clock is disturbed in the stop.
-  task automatic stop_at_frame_end(input int late, input clock_mode_t mode, input logic [6:0] address,
-                                   input logic [31:0] data);
+  // A frame whose bit at the first edge that samples ring_stop_req high is
+  // the given position. Above 47 the request rises after the frame. The
+  // clock is disturbed in the stop.
+  task automatic stop_at_bit(input int position, input clock_mode_t mode, input bit write,
+                             input logic [6:0] address, input logic [31:0] data,
+                             input logic [31:0] value);
+    logic [47:0] returned;
+    logic [47:0] forwarded;
+
+    forwarded = {write ? data : value, address, write, 8'hFF};
     fork
-      ring_write(address, data);
+      ring_frame(8'h00, write, address, data, 1'b1, returned);
       begin
-        @(frame_last_bit);
-        wait_ring_clocks(late);
+        if (position <= 47) begin
+          do @(frame_bit); while (frame_bit_index != position);
+        end else begin
+          @(frame_last_bit);
+          wait_ring_clocks(position - 47);
+        end
         ring_stop_req <= #(DRIVE_DELAY) 1'b1;
+        wait_ring_ack(1'b1, 20, "ring stop in a frame");
+        ring_clock_mode = mode;
+        #(real'(random_range(200, 600)));
+        ring_clock_mode = CLOCK_RUN;
+        wait_ring_clocks(3);
+        ring_stop_req <= #(DRIVE_DELAY) 1'b0;
+        wait_ring_ack(1'b0, 20, "ring restart after a stop in a frame");
       end
     join
-    wait_ring_ack(1'b1, 20, "ring stop at the end of a frame");
-    ring_clock_mode = mode;
-    #(real'(random_range(200, 600)));
-    ring_clock_mode = CLOCK_RUN;
     wait_ring_clocks(3);
-    ring_stop_req <= #(DRIVE_DELAY) 1'b0;
-    wait_ring_ack(1'b0, 20, "ring restart after a stop at the end of a frame");
-    wait_ring_clocks(3);
+
+    // A cut frame leaves as far as its bit at the last gated edge
+    if (position >= 47) begin
+      if (returned !== forwarded)
+        fail($sformatf("frame to %02h with its bit 47 %0d edges before the last gated edge returned %012h",
+                       address, position - 47, returned));
+    end else begin
+      for (int i = 0; i <= position; i++)
+        if (returned_bits[i] !== forwarded[i]) begin
+          fail($sformatf("frame to %02h cut after bit %0d left with bit %0d wrong", address, position, i));
+          break;
+        end
+    end
   endtask
 
   task automatic run_ring_close();
+    int          cuts [9] = '{0, 1, 7, 8, 15, 16, 31, 45, 46};
+    logic [31:0] commands [4] = '{OUT_STOP, SMP_STOP, SMP_STOP, OUT_STOP};
+    int          command_cuts [4] = '{46, 3, 46, 8};
     logic [2:0]  field;
     logic [31:0] step;
+    logic [31:0] status;
+    int          segments_before;
 
     source_valid_percent = 90;
     reconfigure(small_field(), random_step());
@@ -2096,21 +2240,43 @@ module tonopah_src_tb;
     // Configuration writes
     for (int late = 0; late < 3; late++) begin
       field = control_copy + 3'(random_range(1, 7));
-      stop_at_frame_end(late, (late == 1) ? CLOCK_RUNT : CLOCK_HALT, ADDR_CONTROL, {29'd0, field});
+      stop_at_bit(47 + late, (late == 1) ? CLOCK_RUNT : CLOCK_HALT, 1'b1, ADDR_CONTROL, {29'd0, field}, 0);
       control_copy = field;
       ring_expect(ADDR_CONTROL, {29'd0, control_copy});
     end
     field = (control_copy == 3'd1) ? 3'd2 : 3'd1;
-    stop_at_frame_end(0, CLOCK_RUNT, ADDR_CONTROL, {29'd0, field});
+    stop_at_bit(47, CLOCK_RUNT, 1'b1, ADDR_CONTROL, {29'd0, field}, 0);
     control_copy = field;
     step = random_step();
-    stop_at_frame_end(0, CLOCK_HALT, ADDR_STEP, step);
+    stop_at_bit(47, CLOCK_HALT, 1'b1, ADDR_STEP, step, 0);
     step_copy = clamp_step(step);
     check_config();
 
+    // Writes and a read cut before bit 47
+    foreach (cuts[i]) begin
+      field = control_copy + 3'(random_range(1, 7));
+      stop_at_bit(cuts[i], i[0] ? CLOCK_RUNT : CLOCK_HALT, 1'b1, ADDR_CONTROL, {29'd0, field}, 0);
+      ring_expect(ADDR_CONTROL, {29'd0, control_copy});
+    end
+    stop_at_bit(20, CLOCK_HALT, 1'b1, ADDR_STEP, random_step(), 0);
+    stop_at_bit(46, CLOCK_RUNT, 1'b1, ADDR_STEP, random_step(), 0);
+    stop_at_bit(30, CLOCK_HALT, 1'b0, ADDR_ID, $urandom, ID_VALUE);
+    check_config();
+
+    // Cut commands to both running domains
+    foreach (commands[i]) begin
+      segments_before = segments.size();
+      stop_at_bit(command_cuts[i], i[0] ? CLOCK_RUNT : CLOCK_HALT, 1'b1, ADDR_COMMAND, commands[i], 0);
+      traffic(40, 80);
+      read_status(status);
+      if (status != 32'h0 || segments.size() != segments_before || smp_stop_ack !== 1'b0)
+        fail($sformatf("command %0h cut after bit %0d took effect (STATUS %08h)", commands[i],
+                       command_cuts[i], status));
+    end
+
     // Output stop command
     out_stop_window = 1;
-    stop_at_frame_end(0, CLOCK_HALT, ADDR_COMMAND, OUT_STOP);
+    stop_at_bit(47, CLOCK_HALT, 1'b1, ADDR_COMMAND, OUT_STOP, 0);
     wait_status(OUT_STOPPED | OUT_BUSY, OUT_STOPPED, "an output stop written as the ring stopped");
     out_stopped_confirmed = 1;
     traffic(100, 200);
@@ -2164,6 +2330,7 @@ module tonopah_src_tb;
     int          cancelled = 0;
     int          discard;
     int          overflow;
+    int          gaps_before;
 
     source_valid_percent = 90;
     reconfigure(small_field(), random_step());
@@ -2226,6 +2393,74 @@ module tonopah_src_tb;
       write_config(small_field(), random_step());
       sample_restart();
     end
+    traffic(200, 300);
+    expect_progress(progress_clocks(loaded_decim));
+    check_counters(discard, overflow);
+
+    // Sample stop to the running sample domain. The stop either commits and
+    // stands or has no effect, and the output domain runs on.
+    committed = 0;
+    cancelled = 0;
+    for (real delay = 12.3; delay < 85.0; delay += 6.0) begin
+      segments_before = segments.size();
+      command_with_reset(SMP_STOP, delay);
+      wait_sample_clocks(20);
+      read_status(status);
+      if (smp_stop_ack === 1'b1) begin
+        committed++;
+        ring_stop_flag = 1;
+        if (status != SMP_STOPPED || segments.size() != segments_before || current_segment != null)
+          fail($sformatf("sample stop committed at a ring reset %0.1f ns in, with STATUS %08h", delay, status));
+        expect_no_restart(60, $sformatf("after a stop committed at a ring reset %0.1f ns in", delay));
+        write_config(random_range(1, 2), random_step());
+        sample_restart();
+        wait_segment_running("a restart after a stop at a ring reset");
+        traffic(60, 120);
+      end else begin
+        cancelled++;
+        if (status != 32'h0 || segments.size() != segments_before || current_segment == null)
+          fail($sformatf("sample stop cancelled by a ring reset %0.1f ns in, with STATUS %08h", delay, status));
+        traffic(20, 60);
+      end
+    end
+    $display("ring_reset: %0d sample stops committed, %0d cancelled by the ring reset", committed, cancelled);
+    if (committed == 0 || cancelled == 0)
+      fail("ring resets across sample stop commands gave one outcome only");
+    expect_progress(progress_clocks(loaded_decim));
+
+    // Output stop to the running output domain. A cancelled stop must lose
+    // no word.
+    committed = 0;
+    cancelled = 0;
+    for (real delay = 24.3; delay < 113.0; delay += 8.0) begin
+      segments_before = segments.size();
+      gaps_before = gap_words;
+      out_stop_window = 1;
+      command_with_reset(OUT_STOP, delay);
+      wait_out_clocks(20);
+      read_status(status);
+      if (status[1]) begin
+        committed++;
+        out_stopped_confirmed = 1;
+        if (status != OUT_STOPPED || segments.size() != segments_before)
+          fail($sformatf("output stop committed at a ring reset %0.1f ns in, with STATUS %08h", delay, status));
+        traffic(60, 120);
+        read_status(status);
+        if (status != OUT_STOPPED)
+          fail($sformatf("output stop committed at a ring reset %0.1f ns in, then STATUS %08h", delay, status));
+        output_restart();
+      end else begin
+        cancelled++;
+        out_stop_window = 0;
+        traffic(20, 60);
+        if (status != 32'h0 || segments.size() != segments_before || gap_words != gaps_before)
+          fail($sformatf("output stop cancelled by a ring reset %0.1f ns in, with STATUS %08h and %0d words lost",
+                         delay, status, gap_words - gaps_before));
+      end
+    end
+    $display("ring_reset: %0d output stops committed, %0d cancelled by the ring reset", committed, cancelled);
+    if (committed == 0 || cancelled == 0)
+      fail("ring resets across output stop commands gave one outcome only");
     traffic(200, 300);
     expect_progress(progress_clocks(loaded_decim));
     check_counters(discard, overflow);
