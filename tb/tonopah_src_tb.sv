@@ -2072,7 +2072,7 @@ module tonopah_src_tb;
 
   // A write or read of CONTROL whose bit at the second edge after
   // ring_stop_ack falls is the given position. A negative position puts
-  // bit 0 that many edges later, less one.
+  // bit 0 that many edges after that edge.
   task automatic frame_at_stop_end(input int position, input bit write);
     logic [2:0]  field;
     logic [47:0] returned;
