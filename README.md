@@ -40,6 +40,14 @@ cells, a sample tree cut inside the bank halos' zones, bank rows placed for
 the read-edge routing, hand-off views with the derates, and a flow stage
 that routes again any net left in pieces.
 
+Later commits change no input of the flow. They add checks to
+`test=ring_open`, `test=ring_close` and `test=ring_reset` (frames already
+running as the ring domain opens, frames cut by a ring stop before bit 47,
+stop commands under a ring reset), which passed on RTL in
+`signoff run signoff/tonopah_src.toml --only bench,coverage` at commit
+b82feef (14 of 14 bench items, 3.7 s of simulation with the machine loaded, lines and branches 100%). The
+mutant, gate-level and other checks were not run again on that bench.
+
 Release 1.0 is commit 3ab7caa, signed off by R11 and R12 with
 `SIGNOFF PASS tonopah_src: 29 passed`; it is rebuilt by `git checkout 3ab7caa`
 and `make signoff` from an empty build folder.
