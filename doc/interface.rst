@@ -188,6 +188,13 @@ West restart while a ring stop is in force             The acknowledge stays hig
 Ring restart while ``smp_stop_req`` is high            Committed after ``smp_stop_req`` falls;
                                                        ``DECIM`` and ``STEP`` are loaded then, and
                                                        the domain restarts at once.
+Ring command captured, then ``smp_stop_req`` rising    The capture is void. After the request
+before its commit                                      falls the command is captured again and
+                                                       committed. One that a ring reset cleared
+                                                       meanwhile has no effect, and a command
+                                                       written after that reset commits with its
+                                                       own kind and configuration (Block
+                                                       Specification, section 4.2).
 Ring command while its target is restarting            A stop is committed and the controller
 (OPENING or FIRST)                                     closes the gate in the next CLOSING step;
                                                        a restart to a running domain changes

@@ -33,6 +33,7 @@ module domain_ctrl #(
   state_t next_state;
 
   logic request_stop;
+  logic request_held;
   logic stop_flag;
   logic stop_source;
   logic command_waiting;
@@ -47,21 +48,28 @@ module domain_ctrl #(
   // keeps the acknowledge from falling at the edge after a request was
   // launched, and the registered one holds the ring command logic off for one
   // more clock after the request falls, so that its synchronizer has seen two
-  // stable edges before it is used again.
+  // stable edges before it is used again. The request registered twice marks
+  // the first edge after a request at which the command logic runs again.
   generate
     if (HAS_REQUEST) begin : g_request
       logic request_registered;
+      logic request_late;
 
       always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n)
+        if (!rst_n) begin
           request_registered <= 1'b1;
-        else
+          request_late       <= 1'b1;
+        end else begin
           request_registered <= stop_request;
+          request_late       <= request_registered;
+        end
       end
 
       assign request_stop = stop_request | request_registered;
+      assign request_held = request_late;
     end else begin : g_no_request
       assign request_stop = 1'b0;
+      assign request_held = 1'b0;
     end
   endgenerate
 
@@ -73,14 +81,19 @@ module domain_ctrl #(
   // clock may then carry runt pulses.
   //
   // The command kind, and the configuration in sample_config, are captured
-  // at the first edge that sees the request, and the commit needs the request
-  // still present at the synchronizer's input one edge later. A ring reset
-  // that can disturb the capture therefore also cancels the commit, and a
-  // command never commits with values that a ring reset has cleared.
+  // at the first edge that sees the request, and the commit three edges later
+  // needs the request still present at the synchronizer's input one edge
+  // after the capture. A ring reset that can disturb the capture therefore
+  // also cancels the commit. A stop request that holds the logic between the
+  // capture and the commit voids the capture: at the first edge at which the
+  // logic runs again, a request still seen is captured afresh and counted
+  // from there, and one that a ring reset has cleared meanwhile is dropped.
+  // So a command never commits with values captured for another.
   generate
     if (HAS_COMMAND) begin : g_command
       logic       command_seen;
       logic       command_enable;
+      logic       count_void;
       logic [1:0] seen_count;
 
       sync_bit #(.STAGES(2)) u_request_sync (
@@ -91,9 +104,10 @@ module domain_ctrl #(
       );
 
       assign command_enable  = ~request_stop;
+      assign count_void      = request_held | (seen_count == 2'd0);
       assign command_waiting = command_seen & ~command_ack;
-      assign capture         = command_enable & command_waiting & (seen_count == 2'd0);
-      assign commit          = command_enable & command_waiting & (seen_count == 2'd3);
+      assign capture         = command_enable & command_waiting & count_void;
+      assign commit          = command_enable & command_waiting & ~count_void & (seen_count == 2'd3);
 
       // commit three clocks after the capture
       always_ff @(posedge clk or negedge rst_n) begin
@@ -102,6 +116,8 @@ module domain_ctrl #(
         else if (command_enable) begin
           if (!command_waiting)
             seen_count <= 2'd0;
+          else if (count_void)
+            seen_count <= 2'd1;
           else if (seen_count != 2'd3)
             seen_count <= seen_count + 2'd1;
         end

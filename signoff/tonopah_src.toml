@@ -68,14 +68,14 @@ reason = "stop and restart command requests of the four-phase handshake, held un
 scheme = "qualified"
 from   = ["u_ring_regs.smp_command_restart", "u_ring_regs.out_command_restart"]
 to     = ["u_smp_ctrl.captured_restart", "u_out_ctrl.captured_restart"]
-reason = "the command kind is set with the request and held until the acknowledge returns; the target captures it at the first edge that sees its synchronized request and commits only if the request was still at the synchronizer one edge later, so a ring reset that can disturb the capture cancels the commit (Block Specification, section 4.2)"
+reason = "the command kind is set with the request and held until the acknowledge returns; the target captures it at the first edge that sees its synchronized request and commits only if the request was still at the synchronizer one edge later, so a ring reset that can disturb the capture cancels the commit; a west stop request between capture and commit voids the capture, and the request is captured again at the first edge after the stop, so the commit always uses the kind captured for its own request (Block Specification, section 4.2)"
 
 # Configuration
 [[crossing]]
 scheme = "qualified"
 from   = ["u_ring_regs.decim", "u_ring_regs.step"]
 to     = ["u_smp_config.captured_decim", "u_smp_config.captured_step"]
-reason = "DECIM and STEP ignore writes while a sample command is in flight; the sample domain captures them with the command kind and loads them only at the commit of a ring restart while it is stopped (Block Specification, sections 4.2 and 6.5)"
+reason = "DECIM and STEP ignore writes while a sample command is in flight; the sample domain captures them with the command kind, captures them again with it when a west stop request comes between capture and commit, and loads them only at the commit of a ring restart while it is stopped (Block Specification, sections 4.2 and 6.5)"
 
 # Acknowledges and status into the ring
 [[crossing]]
