@@ -87,7 +87,8 @@
       "+test=ring",
       "+test=ring_open",
       "+test=ring_close",
-      "+test=ring_reset"
+      "+test=ring_reset",
+      "+test=ring_hold"
     ]
   },
   "spec": "doc/spec.rst",

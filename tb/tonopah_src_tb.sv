@@ -2467,6 +2467,152 @@ module tonopah_src_tb;
   endtask
 
   // ==========================================================================
+  // test=ring_hold
+  // ==========================================================================
+
+  // Sweep offsets count clk_sample edges from edge t, the first edge at which
+  // the target's synchronizer shows a command's request. The last offset
+  // raises the west request long after the command's handshake has ended.
+  localparam int HOLD_LATE = 40;
+
+  int hold_committed = 0;
+  int hold_voided    = 0;
+  int hold_dropped   = 0;
+
+  // The ring raises the request one clk_ring edge after the edge of bit 47.
+  // The synchronizer takes the next two clk_sample edges, so edge t is the
+  // third. The west request is driven after edge t + offset - 1, so it is
+  // first sampled at t + offset.
+  task automatic west_request_at(input int offset, output real raised_ns, output bit stopped_before);
+    real request_ns;
+    real period_ns;
+    int  edges;
+
+    @(frame_last_bit);
+    request_ns = $realtime + 2.0 * real'(RING_PERIOD_PS) / 1000.0;
+    period_ns = real'(sample_period_ps) / 1000.0;
+    @(posedge clk_sample);
+    edges = int'($floor((request_ns - $realtime) / period_ns)) + 2 + offset;
+    repeat (edges) @(posedge clk_sample);
+
+    stopped_before = (smp_stop_ack === 1'b1);
+    raised_ns = $realtime - request_ns + real'(RING_PERIOD_PS) / 1000.0 + DRIVE_DELAY;
+    smp_stop_req <= #(DRIVE_DELAY) 1'b1;
+    west_request = 1;
+  endtask
+
+  // A command, a west stop whose first high sample is at t + offset, a ring
+  // reset in the stop, and a restart with a new setting before the request
+  // falls
+  task automatic hold_point(input logic [31:0] command, input int offset);
+    string       point;
+    bit          restart;
+    bit          committed;
+    bit          stopped_before;
+    real         raised_ns;
+    logic [31:0] status;
+    int          field;
+    logic [31:0] step;
+
+    restart = (command == SMP_RESTART);
+    if (restart)
+      write_config((loaded_decim + 1) % 3, random_step());
+    field = (control_copy + random_range(1, 2)) % 3;
+    step = random_step();
+
+    fork
+      ring_write(ADDR_COMMAND, command);
+      west_request_at(offset, raised_ns, stopped_before);
+    join
+    point = $sformatf("%s with the west request at t%s%0d, %0.1f ns after bit 47",
+                      restart ? "restart" : "stop", (offset < 0) ? "" : "+", offset, raised_ns);
+    wait_sample_ack(1'b1, 40, point);
+
+    // Ring reset in the west stop
+    wait_sample_clocks(random_range(2, 10));
+    pulse_ring_reset(real'(random_range(20, 200)));
+    wait_ring_ack(1'b0, 20, "ring restart after a reset in a west stop");
+    wait_ring_clocks(3);
+    read_status(status);
+    if ((status & ~SMP_BUSY) != SMP_STOPPED)
+      fail($sformatf("STATUS %08h after the ring reset (%s)", status, point));
+
+    // A command committed at t + 3 holds its acknowledge through the stop, so
+    // SMP_BUSY stays high. A restart to a running domain shows nothing once its
+    // handshake has ended, so the late point counts it from its timing.
+    committed = status[2] || (restart ? (offset == HOLD_LATE) : stopped_before);
+    if (offset <= 3 && committed)
+      fail($sformatf("command committed after a west stop that reached it first (%s)", point));
+    if (offset > 3 && offset < HOLD_LATE && !status[2])
+      fail($sformatf("STATUS %08h, SMP_BUSY low after a commit held by the west stop (%s)", status, point));
+    if (offset == HOLD_LATE && !committed)
+      fail($sformatf("command did not stop the domain before the west request (%s)", point));
+    $display("ring_hold: %s: command %s", point,
+             committed ? "committed" : (offset > 0) ? "captured and voided" : "not captured");
+
+    // A second command is ignored while the first is in flight, so the
+    // restart follows its handshake
+    if (status[2]) begin
+      ring_stop_flag = !restart;
+      lower_west_request(restart);
+      wait_status(SMP_STOPPED | SMP_BUSY, restart ? 32'h0 : SMP_STOPPED, $sformatf("the end of the command (%s)", point));
+      reconfigure(field, step);
+    end else begin
+      write_config(field, step);
+      loaded_decim = control_copy;
+      loaded_step = step_copy;
+      ring_write(ADDR_COMMAND, SMP_RESTART);
+      ring_stop_flag = 0;
+      read_status(status);
+      if (status != (SMP_STOPPED | SMP_BUSY))
+        fail($sformatf("STATUS %08h with the new restart waiting for the west request (%s)", status, point));
+      lower_west_request(0);
+      wait_status(SMP_STOPPED | SMP_BUSY, 0, $sformatf("the new restart (%s)", point));
+    end
+    wait_segment_running(point);
+    traffic(60, 120);
+    expect_progress(progress_clocks(loaded_decim));
+    read_status(status);
+    if (status != 32'h0)
+      fail($sformatf("STATUS %08h after the new restart (%s)", status, point));
+
+    if (committed)
+      hold_committed++;
+    else if (offset > 0)
+      hold_voided++;
+    else
+      hold_dropped++;
+  endtask
+
+  task automatic run_ring_hold();
+    int          offsets [9] = '{-2, -1, 0, 1, 2, 3, 4, 5, HOLD_LATE};
+    logic [31:0] commands [2] = '{SMP_STOP, SMP_RESTART};
+    int          discard;
+    int          overflow;
+
+    source_valid_percent = 90;
+    reconfigure(small_field(), random_step());
+    wait_segment_running("the first restart");
+    traffic(200, 300);
+
+    foreach (commands[c]) begin
+      hold_committed = 0;
+      hold_voided = 0;
+      hold_dropped = 0;
+      foreach (offsets[i]) begin
+        hold_point(commands[c], offsets[i]);
+        traffic(20, 60);
+      end
+      $display("ring_hold: %s: %0d committed, %0d captured and voided, %0d not captured",
+               (commands[c] == SMP_RESTART) ? "restart" : "stop", hold_committed, hold_voided,
+               hold_dropped);
+      if (hold_voided == 0 || hold_committed == 0)
+        fail("west stops across the command gave no voided capture or no commit");
+    end
+    check_counters(discard, overflow);
+  endtask
+
+  // ==========================================================================
   // Run
   // ==========================================================================
 
@@ -2503,6 +2649,7 @@ module tonopah_src_tb;
       "ring_open":    run_ring_open();
       "ring_close":   run_ring_close();
       "ring_reset":   run_ring_reset();
+      "ring_hold":    run_ring_hold();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
 
