@@ -65,7 +65,16 @@ set eco_late_derate   1.05
 set eco_leaf_fanout   24
 set eco_leaf_distance 150.0
 
-rehang_late_sinks clk_sample $eco_skew_target $eco_late_derate $eco_leaf_fanout $eco_leaf_distance
+# A tap that takes a late group's branch must end this far inside the
+# window, since the branch's sinks then follow its own group (ns), and its
+# net must already reach within this distance of the branch (um)
+set eco_branch_margin   0.25
+set eco_branch_distance 400.0
+
+set moved_sinks [rehang_late_branches clk_sample $eco_skew_target $eco_late_derate \
+                      $eco_branch_margin $eco_branch_distance]
+rehang_late_sinks clk_sample $eco_skew_target $eco_late_derate $eco_leaf_fanout $eco_leaf_distance \
+    $moved_sinks
 
 # ============================================================================
 # SRAM input antennas
@@ -228,6 +237,48 @@ set eco_slew_margin  20
 set eco_cap_margin   10
 
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+
+# A repeater that the placement repair left off the line between its driver
+# and its loads can take a route of several times the pin box. On R19 one
+# Farrow net ran 2.5 mm, mostly on met1 and met2, from a repeater 200 um
+# off that line, and kept a slew of 1.8 ns after resizing. Such a repeater
+# is moved to the midpoint of its driver and its loads, and both its nets
+# are routed again below.
+set moved_repeaters {}
+sta::redirect_string_begin
+report_check_types -max_slew -violators -scene slow
+set slew_report [sta::redirect_string_end]
+foreach line [split $slew_report "\n"] {
+    if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $line -> pin_name]} continue
+    set net [[db_iterm [find_pin $pin_name]] getNet]
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} continue
+    set repeater [$driver getInst]
+    if {[$repeater getName] in $moved_repeaters} continue
+    set cell [lindex [get_lib_cells -quiet */[[$repeater getMaster] getName]] 0]
+    if {$cell eq "" || ![get_property $cell is_buffer]} continue
+    set source [net_driver [[input_iterm $repeater] getNet]]
+    if {$source eq "NULL"} continue
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] || [string match *__diode_* [[[$iterm getInst] getMaster] getName]]} continue
+        lassign [iterm_location $iterm] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    if {[llength $xs] == 0} continue
+    lassign [iterm_location $source] source_x source_y
+    set x [expr {($source_x + [tcl::mathop::+ {*}$xs] / [llength $xs]) / 2}]
+    set y [expr {($source_y + [tcl::mathop::+ {*}$ys] / [llength $ys]) / 2}]
+    $repeater setLocation $x $y
+    $repeater setPlacementStatus PLACED
+    lappend moved_repeaters [$repeater getName]
+    puts [format "eco: repeater %s moved to (%.2f, %.2f), midway from %s" [$repeater getName] \
+              [expr {$x / double([$block getDbUnitsPerMicron])}] [expr {$y / double([$block getDbUnitsPerMicron])}] \
+              [[$source getInst] getName]]
+}
+
 repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal
 repair_timing -hold -hold_margin $eco_hold_margin
 
@@ -238,6 +289,8 @@ foreach inst [$block getInsts] {
     if {![dict exists $placed_before $name]} continue
     if {[lindex [dict get $placed_before $name] 0] ne [[$inst getMaster] getName]} {
         lappend resized $name
+    } elseif {$name in $moved_repeaters} {
+        continue
     } elseif {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
     }

@@ -124,7 +124,7 @@ proc remove_unloaded_buffer {inst} {
     return $removed
 }
 
-proc rehang_late_sinks {clock skew_target derate fanout_limit search_radius} {
+proc rehang_late_sinks {clock skew_target derate fanout_limit search_radius {skip_pins {}}} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set arrivals [sink_arrivals $clock]
@@ -167,6 +167,7 @@ proc rehang_late_sinks {clock skew_target derate fanout_limit search_radius} {
     foreach entry [lreverse $arrivals] {
         lassign $entry arrival pin
         if {$arrival <= $window} break
+        if {[dict exists $skip_pins [get_full_name $pin]]} continue
         set iterm [db_iterm $pin]
         if {[[[$iterm getInst] getMaster] isBlock]} {
             lappend left [get_full_name $pin]
@@ -211,4 +212,154 @@ proc rehang_late_sinks {clock skew_target derate fanout_limit search_radius} {
     foreach pin $left {
         puts "skew: $clock late sink left in place: $pin"
     }
+}
+
+# ============================================================================
+# Late tap groups
+# ============================================================================
+
+# A tap net that the detailed router leads round a bank delays its whole
+# group, and there are too few early leaves nearby to take its sinks one by
+# one. On R19 the lane pair sinks below bank 1 hung on a tap whose drop
+# through the gap beside bank 2 was routed round the bank's east side, 1.94
+# mm against 0.89 mm of pin box, and arrived 0.17 ns after every other group.
+#
+# Each branch of a tap whose group ends after the window is moved to the
+# nearest tap of the same root whose group ends well inside it and whose net
+# already has a load within reach, so the new wire runs along the channel
+# below the banks and not through a gap. A tap takes at most two moved
+# branches. Returns the sinks below the moved branches, as a dictionary,
+# which the sink step then leaves alone.
+
+proc tap_of {clock iterm} {
+    set below NULL
+    for {set level 0} {$level < 12} {incr level} {
+        set driver [net_driver [$iterm getNet]]
+        if {$driver eq "NULL"} {
+            return {}
+        }
+        set inst [$driver getInst]
+        if {[string match ${clock}_tap_* [$inst getName]]} {
+            return [list [$inst getName] $below]
+        }
+        set below $inst
+        set iterm NULL
+        foreach candidate [$inst getITerms] {
+            if {[$candidate isInputSignal] && [$candidate getNet] ne "NULL"} {
+                set iterm $candidate
+            }
+        }
+        if {$iterm eq "NULL"} {
+            return {}
+        }
+    }
+    return {}
+}
+
+proc input_iterm {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+proc rehang_late_branches {clock skew_target derate margin search_radius} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set arrivals [sink_arrivals $clock]
+    set earliest [lindex $arrivals 0 0]
+    set window [expr {$earliest + $skew_target * $derate}]
+
+    # Latest sink of each tap's group
+    set tap_latest [dict create]
+    set branch_sinks [dict create]
+    foreach entry $arrivals {
+        lassign $entry arrival pin
+        set found [tap_of $clock [db_iterm $pin]]
+        if {$found eq ""} continue
+        lassign $found tap branch
+        if {$branch ne "NULL"} {
+            dict lappend branch_sinks [$branch getName] [get_full_name $pin]
+        }
+        if {![dict exists $tap_latest $tap] || $arrival > [dict get $tap_latest $tap]} {
+            dict set tap_latest $tap $arrival
+        }
+    }
+
+    # Taps that can take a branch, with their loads' locations
+    set targets {}
+    dict for {tap latest} $tap_latest {
+        if {$latest < $window - $margin} {
+            set net [[net_driver_of_inst [$block findInst $tap]] getNet]
+            set points {}
+            foreach iterm [$net getITerms] {
+                if {![$iterm isOutputSignal]} {
+                    lappend points [iterm_location $iterm]
+                }
+            }
+            lappend targets [list $tap $points [clock_root [input_iterm [$block findInst $tap]]]]
+        }
+    }
+
+    set skip_pins [dict create]
+    set taken [dict create]
+    set emptied {}
+    dict for {tap latest} $tap_latest {
+        if {$latest <= $window} continue
+        set tap_inst [$block findInst $tap]
+        set root [clock_root [input_iterm $tap_inst]]
+        set tap_net [[net_driver_of_inst $tap_inst] getNet]
+        set moved 0
+        foreach iterm [$tap_net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set branch [$iterm getInst]
+            if {[string match *__diode_* [[$branch getMaster] getName]]} continue
+            lassign [iterm_location $iterm] x y
+            set best {}
+            set best_distance [expr {$search_radius * $dbu}]
+            foreach target $targets {
+                lassign $target name points target_root
+                if {$target_root ne $root} continue
+                if {[dict exists $taken $name] && [dict get $taken $name] >= 2} continue
+                foreach point $points {
+                    lassign $point target_x target_y
+                    set distance [expr {abs($x - $target_x) + abs($y - $target_y)}]
+                    if {$distance < $best_distance} {
+                        set best $name
+                        set best_distance $distance
+                    }
+                }
+            }
+            if {$best eq ""} {
+                puts [format "skew: %s branch %s of %s (%.3f ns) has no tap within reach" \
+                          $clock [$branch getName] $tap $latest]
+                continue
+            }
+            set new_net [[net_driver_of_inst [$block findInst $best]] getNet]
+            $iterm disconnect
+            $iterm connect $new_net
+            dict incr taken $best
+            incr moved
+            if {[dict exists $branch_sinks [$branch getName]]} {
+                foreach pin [dict get $branch_sinks [$branch getName]] {
+                    dict set skip_pins $pin 1
+                }
+            }
+            puts [format "skew: %s branch %s from %s (%.3f ns) to %s (%.3f ns), %.0f um" $clock \
+                      [$branch getName] $tap $latest $best [dict get $tap_latest $best] \
+                      [expr {$best_distance / double($dbu)}]]
+        }
+        if {$moved > 0} {
+            lappend emptied $tap
+        }
+    }
+
+    set removed {}
+    foreach tap $emptied {
+        lappend removed {*}[remove_unloaded_buffer [$block findInst $tap]]
+    }
+    puts "skew: $clock [dict size $taken] taps took branches, [llength $removed] buffers removed ($removed)"
+    return $skip_pins
 }
