@@ -145,8 +145,16 @@ Power in the workload              reported                    128.9 mW (estimat
 5 Known Limits
 ==============
 
-Nothing is open in the sign-off or in the project's own checks. The limits
+Nothing was open in its sign-off or in the project's own checks. The limits
 below remain.
+
+* A sample command that ``smp_stop_req`` holds between its capture and its
+  commit keeps the captured kind, ``DECIM`` and ``STEP``. If a ring reset
+  cancels it during the hold, the next sample command commits with those
+  values, so the domain can stay stopped after a restart or restart with a
+  setting that was not written for it. Block Specification, section 4.2,
+  states the required behaviour, which release 1.1 does not meet. The
+  repair is in the RTL from commit 31182d8 on (run record R19).
 
 * Before the ECO stage the sample registers spread over 0.551 ns at ss, over
   the aim of 0.5 ns, though within the 0.6 ns limit (run records R17 and

@@ -65,4 +65,11 @@ R18  a1a1fa1  clock tree  +0.029  0       +0.108                                
 R18  a1a1fa1  global rt.  -0.807  -0.881  +0.117  0                       0.862       ``18_sample_skew_limit.rst`` (trial 1)
 R18  a1a1fa1  clock tree  +0.046  0       +0.110                                      ``18_sample_skew_limit.rst`` (trial 2, wire estimate, not landed)
 R18  a1a1fa1  global rt.  +0.028  0       +0.119  0                       0.860       ``18_sample_skew_limit.rst`` (trial 2)
+R19  31182d8  placement   +0.005                                          0.788       ``19_held_command_repair.rst``
+R19  31182d8  clock tree  +0.053  0       +0.111                                      ``19_held_command_repair.rst``
+R19  31182d8  global rt.  +0.053  0       +0.101  0                       0.856       ``19_held_command_repair.rst``
+R19  31182d8  detail rt.                          0         0                         ``19_held_command_repair.rst``
+R19  31182d8  sign-off    +0.359  0       +0.062            0    79,126   0.812       ``19_held_command_repair.rst`` (slew and sample skew fail)
+R19  31182d8  ECO trial   +0.345          +0.070                                      ``19_held_command_repair.rst`` (ECO change of 81286c0, flow extr.)
+R19  81286c0  sign-off    +0.362  0       +0.063            0    79,103   0.812       ``19_held_command_repair.rst`` (signed off)
 ===  =======  ==========  ======  ======  ======  ========  ===  =======  ==========  ==================================================

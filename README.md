@@ -8,99 +8,89 @@ samples on a 62.5 MHz output clock. A 20 MHz serial register ring configures
 it. The block is one flat level, `tonopah_src`, in sky130hd with six
 `sky130_sram_1kbyte_1rw1r_32x256_8` history banks.
 
-![Routed tonopah_src](runs/final_r15.png)
+![Routed tonopah_src](runs/final_r19.png)
 
 ## State
 
-Release 1.1 is signed off. It is built from commit a1a1fa1: a fresh clone of
-that commit with an empty build folder ran
+The block is signed off at commit 81286c0 (run R19,
+`runs/19_held_command_repair.rst`).
 
     make signoff SIGNOFF_FLAGS=--record
 
-in 3 h 10 min (run R17, `runs/17_release11_run.rst`), which ended with
+at that commit ended with
 
     SIGNOFF PASS tonopah_src: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
-and with every one of the project's own checks passed on the final
-database. The release bars, `signoff run signoff/tonopah_src.toml --release`
-on the same database and commit, passed with
-`SIGNOFF PASS tonopah_src: 30 passed`. Every flow database of R17 equals
-that of run R15 byte for byte, so the R15 figures below are R17's as well.
-`doc/release.rst` is the release note. `git checkout a1a1fa1` and
-`make signoff` from an empty build folder rebuild release 1.1.
+and with every one of the project's own checks passed on the final database,
+whose picture is above. The clone that ran it had been built at commit
+31182d8, whose flow inputs differ only in the ECO stage's scripts and the
+bench list. Its content stamps reran synthesis, which gave the same netlist
+byte for byte, and the ECO stage and everything after it. The run took 1 h
+21 min. A second clone of 81286c0 with an empty build folder began the same
+command at 21:16 UTC. At this commit its databases equal those of R19 byte
+for byte up to global route, and it has not finished.
 
-Release 1.1 carries the RTL of commit cad5415, which repairs four faults
-found at the ports: ring frames lost at the edges of a ring stop, a ring
-reset that stopped a running domain or restarted it on reset values, and a
-drop count read across a sample reset that could mix old and cleared bits
-(specification 6.5, run record `runs/15_ring_reset_repair.rst`). Each fault
-has a test that failed on the earlier RTL and passes now (`test=ring_open`,
-`test=ring_close`, `test=ring_reset`, `make count-reset`). It also adds spare
-cells, a sample tree cut inside the bank halos' zones, bank rows placed for
-the read-edge routing, hand-off views with the derates, and a flow stage
-that routes again any net left in pieces.
+The RTL differs from release 1.1 in the sample command controller. A
+`smp_stop_req` hold between a ring command's capture and its commit voids
+the capture, and the command is captured again at the first edge after the
+hold (Block Specification, section 4.2). `test=ring_hold` fails on the
+earlier controller and passes now. The ECO stage moves the branches of a
+tap group that the router led round a bank onto an earlier tap, and moves a
+repeater that drives a slew violator back onto the line between its driver
+and its loads.
 
-Later commits change no input of the flow. They add checks to
-`test=ring_open`, `test=ring_close` and `test=ring_reset` (frames already
-running as the ring domain opens, frames cut by a ring stop before bit 47,
-stop commands under a ring reset), which passed on RTL in
-`signoff run signoff/tonopah_src.toml --only bench,coverage` at commit
-b82feef (14 of 14 bench items, 3.7 s of simulation with the machine loaded, lines and branches 100%). The
-mutant, gate-level and other checks were not run again on that bench.
-
-Release 1.0 is commit 3ab7caa, signed off by R11 and R12 with
-`SIGNOFF PASS tonopah_src: 29 passed`; it is rebuilt by `git checkout 3ab7caa`
-and `make signoff` from an empty build folder.
+Release 1.1 is commit a1a1fa1 (run R17, release note `doc/release.rst`),
+which lacks the controller repair. Release 1.0 is commit 3ab7caa (R11, R12).
+Each is rebuilt by checking out its commit and running `make signoff` from
+an empty build folder.
 
 ## Targets and results
 
 Each figure names the run that produced it. Run records are in `runs/`.
-R17 at commit a1a1fa1 rebuilt R15's database and gave the same sign-off
-figures and own-check results. Figures that rest on the SRAMs'
-typical-only timing model are estimates.
+Figures that rest on the SRAMs' typical-only timing model are estimates.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Input throughput | 330 MS/s | 330.006 MS/s | R15 sign-off, bench `test=workload` on RTL | met |
-| Output throughput | 165 MS/s | 165.003 MS/s | R15 sign-off, bench `test=workload` on RTL | met |
-| Stop/restart test | 40 randomized events in under 50,000 clocks | 48 randomized events in 19,859 clocks at seed 1, with 35 fixed events counted apart (25,050 clocks); seeds 1 to 20 pass on RTL | bench `test=stops` on RTL, and on the synthesized and R15 final netlists from three random starts and all ones (R15 sign-off, gatesim) | met |
-| Wideband latency | fixed, at most 18 clocks | 12 clocks at D = 2 and 4 | `make latency` on RTL (CI), `latency-netlist` on the R15 final netlist | met |
-| Control outputs after reset | never unknown | no unknown over 14,615 cycles | `make xprop` (CI), `xprop-netlist` on the R15 final netlist | met |
-| Scan shift | every chain | 10 chains, 7,465 flops, every chain shifts | `scan-shift` on the R15 final netlist | met |
-| Coverage | 90% of lines and branches | 100% and 100% | R15 sign-off | met |
-| Mutants | sign-off bars | 90.0% of all, 85.0% of control | R15 sign-off (`runs/16_mutant_survivors.rst`) | met |
-| Equivalence, structure | proved, clean | 6/6, 6/6 | R15 sign-off | met |
-| Crossings | every crossing listed | 14/14 | R15 sign-off | met |
-| Reset paths through set and clear arcs | constraints' bounds | every bound met at ss, tt and ff; least slack +0.702 ns (ring reset into the output command synchronizer, at ss) | `reset-paths` on the R15 final database with sign-off's SPEF | met |
-| Utilization at start | 45% | 45.0% at the floorplan, 49.0% final | R8 floorplan, R15 `floorplan-check-final` | met |
-| Setup at ss with OCV | 0 ns slack | +0.312 ns | R15 sign-off | met |
-| Hold at ss and ff | 0 ns slack | +0.102 ns at ff in both modes | R15 sign-off | met |
-| Recovery and removal | met at both corners | recovery +6.002 ns at ss, removal +0.159 ns at ff (worst reset pins) | R15 final database with sign-off's SPEF (Integration Notes 9) | met |
-| Half-cycle SRAM read | met at ss | +3.268 ns at ss (estimate) | R15 final database with sign-off's SPEF | met |
-| Insertion delay | 3.5 / 3.0 / 3.0 ns | 3.285 / 1.632 / 1.564 ns at ss (estimate) | R15 `clock-report-final` on the sign-off SPEF | met |
-| Skew | 0.6 ns | 0.526 / 0.095 / 0.096 ns at ss (estimate) | R15 `clock-report-final` | met |
-| Clock pin slew | sign-off limit 150 ps | 103.9 ps at tt | R15 sign-off | met |
-| Slew and capacitance | sign-off limits | none over, 19 of 19 items | R15 sign-off | met |
-| Routing | no violation, open or short | none; 3,500 mm of wire | R15 sign-off | met |
-| Antennas | none | none | R15 sign-off | met |
-| DRC and LVS | clean | clean | R15 sign-off | met |
-| Static IR drop | 3% a rail, SRAMs at 6 mW | 0.47% (8.5 mV) | R15 sign-off | met |
-| Outline | at most 4,143,000 um2 | 4,142,933 um2 (2,863.04 by 1,447.04 um) | R15 sign-off | met |
-| Spare cells | specification 6.6 | 141 clusters, 1,410 spares (2.08% of logic cells), every logic cell within 125.9 um | R15 `spare-check-final` | met |
-| Power | reported | 130.5 mW in the workload (estimate) | R15 sign-off | reported |
+| Input throughput | 330 MS/s | 330.006 MS/s | R19 sign-off, bench `test=workload` on RTL | met |
+| Output throughput | 165 MS/s | 165.003 MS/s | R19 sign-off, bench `test=workload` on RTL | met |
+| Stop/restart test | 40 randomized events in under 50,000 clocks | 48 randomized events in 19,859 clocks at seed 1, with 35 fixed events counted apart (25,050 clocks) | bench `test=stops` on RTL, and on the synthesized and R19 final netlists from three random starts and all ones (R19 sign-off, gatesim) | met |
+| Wideband latency | fixed, at most 18 clocks | 12 clocks at D = 2 and 4 | `make latency` on RTL (CI), `latency-netlist` on the R19 final netlist | met |
+| Control outputs after reset | never unknown | no unknown over 14,615 cycles | `make xprop` (CI), `xprop-netlist` on the R19 final netlist | met |
+| Scan shift | every chain | 10 chains, 7,466 flops, every chain shifts | `scan-shift` on the R19 final netlist | met |
+| Coverage | 90% of lines and branches | 100% and 100% | R19 sign-off | met |
+| Mutants | sign-off bars | 90.0% of all, 85.0% of control | R19 sign-off | met |
+| Equivalence, structure | proved, clean | 6/6, 6/6 | R19 sign-off | met |
+| Crossings | every crossing listed | 14/14 | R19 sign-off | met |
+| Reset paths through set and clear arcs | constraints' bounds | every bound met at ss, tt and ff; least slack +1.078 ns (ring reset into the output command synchronizer, at ss) | `reset-paths` on the R19 final database with sign-off's SPEF | met |
+| Utilization at start | 45% | 45.0% at the floorplan, 48.8% final | R8 floorplan, R19 `floorplan-check-final` | met |
+| Setup at ss with OCV | 0 ns slack | +0.362 ns | R19 sign-off | met |
+| Hold at ss and ff | 0 ns slack | +0.063 ns at ff | R19 sign-off | met |
+| Recovery and removal | met at both corners | recovery +4.762 ns at ss, removal +0.113 ns at ff (worst reset pins) | R19 final database with sign-off's SPEF (Integration Notes 9) | met |
+| Half-cycle SRAM read | met at ss | +2.983 ns at ss (estimate) | R19 final database with sign-off's SPEF | met |
+| Insertion delay | 3.5 / 3.0 / 3.0 ns | 3.372 / 1.839 / 1.555 ns at ss (estimate) | R19 `clock-report-final` on the sign-off SPEF | met |
+| Skew | 0.6 ns | 0.576 / 0.150 / 0.197 ns at ss (estimate) | R19 `clock-report-final` | met |
+| Clock pin slew | sign-off limit 150 ps | 105.0 ps at tt | R19 sign-off | met |
+| Slew and capacitance | sign-off limits | none over, 19 of 19 items | R19 sign-off | met |
+| Routing | no violation, open or short | none; 3,462 mm of wire | R19 sign-off | met |
+| Antennas | none | none | R19 sign-off | met |
+| DRC and LVS | clean | clean | R19 sign-off | met |
+| Static IR drop | 3% a rail, SRAMs at 6 mW | 0.47% (8.5 mV) | R19 sign-off | met |
+| Outline | at most 4,143,000 um2 | 4,142,933 um2 (2,863.04 by 1,447.04 um) | R19 sign-off | met |
+| Spare cells | specification 6.6 | 137 clusters, 1,370 spares (2.03% of logic cells), every logic cell within 141.5 um | R19 `spare-check-final` | met |
+| Power | reported | 129.9 mW in the workload (estimate) | R19 sign-off | reported |
 
 ## Open
 
-- The sample tree's aim of 0.5 ns skew before the ECO stage: the best of
-  three tree plans (R13, R14, R15) reached 0.551 ns there, which R17
-  repeats (the limit is 0.6 ns), and the ECO stage moved no flop. Run
-  record R18 traces what limits it: a tap placed over bank 3, whose net was
-  routed 1,499 um against a 1,158 um estimate, the tree stage's met3-only
-  estimate of the met4 tap drops, and the 1.3 mm feed net of the sample
-  controllers' free-running group. A candidate tree stage change,
-  `flow/candidates/sample_tree_tap_rule.patch` (not in the flow), took the
-  spread at global route from 0.444 to 0.355 ns on R15's placement; it has
-  not been routed in detail.
+- The sample tree's spread: 0.576 ns at ss on the sign-off parasitics, 24 ps
+  inside the 0.6 ns limit, against the aim of about 0.5 ns. Before the ECO
+  stage it was 0.749 ns with the derate, because the detailed router led one
+  tap net round bank 2 (run record R19). The ECO stage moved that tap's two
+  branches to earlier taps. The tap drops through the 40 um gaps between the
+  banks stay the tree's weak point: a gap that several drops share can be
+  full at detailed route, which global route does not show. The candidate
+  tree change `flow/candidates/sample_tree_tap_rule.patch` (run record R18,
+  applies at commit a1a1fa1 and at 81286c0, not in the flow) sends more
+  drops through the same gap on R19's placement and was not taken.
 - The spare-cell review cases that the plan accepts (design review
   section 4).
 - `test=ring_reset` checks that a command under a ring reset either commits
@@ -109,14 +99,18 @@ typical-only timing model are estimates.
   ports, so a commit that needs the request one target clock less still
   passes the bench. `make count-reset` runs on RTL alone, since it forces
   the Gray bits inside the design.
+- `test=ring_hold` places the west request from the nominal clock periods,
+  at one seed, and covers the sample domain only (the output domain has no
+  west request). Holds that begin after edge t + 5 but before the end of the
+  command's handshake, and a command written while another is in flight
+  during the hold, are not swept. A ring stop requested while the ring
+  domain is still opening with a frame running is not covered by any run.
 - The stop test's judgement of which words a sample stop loses uses the
   latency figures of specification 2.8; at DECIM fields 3 to 7 it is
   checked only by `test=settings`, whose segments end after every word is
   out.
 - Six mutants survive and are judged equivalent (`runs/16_mutant_survivors.rst`);
   sign-off still lists them as survivors.
-- The reset bound into the output command synchronizer has the least
-  margin, +0.702 ns at ss, on a net that crosses the die.
 
 ## Documents
 
@@ -149,7 +143,7 @@ project's sign-off tool, which judges every result.
 | `make scan-shift`, `make latency-netlist`, `make xprop-netlist` | the same checks and the scan shift on a netlist written from `CHECK_DB` (default: the final database) |
 | `make clock-report` | insertion delay and skew at every corner, SRAM clock pins included |
 | `make reset-paths` | the constraints' bounds on the reset paths through set and clear arcs into the crossing synchronizers at every corner, which the timer follows only with those arcs enabled (default: the final database with sign-off's SPEF; `CHECK_DB` alone takes the placement estimate) |
-| `make place`, `cts`, `route`, `eco`, `repair-opens`, `final`, `gds` | the flow stages, each rerun when its inputs' content changes; `route` is the detailed route with antenna repair, `eco` the closure repairs on extracted parasitics (late clock sinks, SRAM input antennas, read nets over the pin load, electrical and timing repair) with a route of the changed nets, `repair-opens` routes again every net whose wires and pins form more than one piece, and `FINAL_SOURCE` (`routed`, `route`, `eco` or `repair_opens`, the default) names the database that `final` fills |
+| `make place`, `cts`, `route`, `eco`, `repair-opens`, `final`, `gds` | the flow stages, each rerun when its inputs' content changes; `route` is the detailed route with antenna repair, `eco` the closure repairs on extracted parasitics (late tap groups and late clock sinks, SRAM input antennas, read nets over the pin load, electrical repair with repeaters moved back onto their line, timing repair) with a route of the changed nets, `repair-opens` routes again every net whose wires and pins form more than one piece, and `FINAL_SOURCE` (`routed`, `route`, `eco` or `repair_opens`, the default) names the database that `final` fills |
 | `make handoff` | the hand-off views in `build/handoff/`: GDS, abstract LEF, a late and an early Liberty view with the derates and SPEF for each of ss, tt and ff, each corner written in a session of its own, netlist and the SDC of both modes |
 | `make model-compare`, `make chip-readback` | every port of the hand-off views against sign-off's timing at three corners, and two instances of the views read back at the chip level |
 | `make spare-check` | the spare cells of `CHECK_DB`: ties, unloaded outputs, clocked flops outside the chains, share and reach |
