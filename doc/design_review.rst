@@ -326,8 +326,8 @@ found. The statuses give what the flow and its checks show.
        domain's root clock gate, never a free-running clock. An ECO that
        needs another domain moves the clock pin in metal.
      - spare check, clock pin on a design clock net
-     - 137 clusters on the sample clock, 2 on the output clock and 2 on the
-       ring clock at insertion (R17). A minimum count of flops for each domain at
+     - 130 clusters on the sample clock, 3 on the output clock and 4 on the
+       ring clock at insertion (R19). A minimum count of flops for each domain at
        each crossing is not planned.
    * - SP-2
      - A spare flop used by an ECO is in no scan chain, and its reset is
@@ -369,14 +369,16 @@ found. The statuses give what the flow and its checks show.
        The spare check on the final database counts the whole mix in every
        cluster.
      - ``spare-check-final``
-     - every cluster with the whole mix on the R17 final database
+     - every cluster with the whole mix on the R19 final database
    * - SP-7
      - The spares' unloaded outputs, constant inputs and held resets reach
        sign-off items other than the unclocked-register check.
      - medium
      - The spare flops are clocked, and the whole sign-off judges the rest.
      - sign-off
-     - R17 sign-off with the spares passed, and so did the release bars
+     - R19 sign-off with the spares failed on slew at ss (30 antenna diode
+       and buffer pins over 1.5 ns) and on one recorded figure. The release
+       bars were not run on R19.
    * - SP-8
      - An ECO route of several hundred microns ending on a small spare gate
        can break the antenna rule after the base layers are frozen.
@@ -390,7 +392,9 @@ found. The statuses give what the flow and its checks show.
      - None. Neither the cell library nor the constraints set a fanout
        limit, and sign-off's slew and capacitance checks judge the net.
      - sign-off slew and capacitance
-     - 19 of 19 electrical items passed (R17)
+     - 17 of 19 electrical items passed (R19). Fanout and capacitance
+       passed at every corner, and slew failed at ss on 30 antenna diode
+       and buffer pins.
    * - SP-10
      - The share is counted on about 65,000 logic cells, not the 38,000 of
        the first estimate.
@@ -398,5 +402,5 @@ found. The statuses give what the flow and its checks show.
      - The specification counts the logic cells of the global placement,
        which is what an ECO draws on.
      - ``spare-check`` share item
-     - 1,410 spares, 2.16% of 65,250 logic cells at insertion and 2.08%
-       of 67,800 on the final database (R17)
+     - 1,370 spares, 2.11% of 65,039 logic cells at insertion and 2.03%
+       of 67,604 on the final database (R19)
