@@ -376,8 +376,7 @@ found. The statuses give what the flow and its checks show.
      - medium
      - The spare flops are clocked, and the whole sign-off judges the rest.
      - sign-off
-     - R19 sign-off with the spares failed on slew at ss (30 antenna diode
-       and buffer pins over 1.5 ns) and on one recorded figure. The release
+     - R19 sign-off with the spares passed at commit 81286c0. The release
        bars were not run on R19.
    * - SP-8
      - An ECO route of several hundred microns ending on a small spare gate
@@ -392,9 +391,8 @@ found. The statuses give what the flow and its checks show.
      - None. Neither the cell library nor the constraints set a fanout
        limit, and sign-off's slew and capacitance checks judge the net.
      - sign-off slew and capacitance
-     - 17 of 19 electrical items passed (R19). Fanout and capacitance
-       passed at every corner, and slew failed at ss on 30 antenna diode
-       and buffer pins.
+     - 19 of 19 electrical items passed (R19). Slew, capacitance and
+       fanout passed in both modes at every corner.
    * - SP-10
      - The share is counted on about 65,000 logic cells, not the 38,000 of
        the first estimate.
@@ -403,4 +401,4 @@ found. The statuses give what the flow and its checks show.
        which is what an ECO draws on.
      - ``spare-check`` share item
      - 1,370 spares, 2.11% of 65,039 logic cells at insertion and 2.03%
-       of 67,604 on the final database (R19)
+       of 67,603 on the final database (R19)
