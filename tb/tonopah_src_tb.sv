@@ -117,8 +117,13 @@ module tonopah_src_tb;
       $fatal(0, "BENCH FAIL");
   endfunction
 
+  // The time goes through a real variable because the simulator reads
+  // $realtime inside an integer cast as whole nanoseconds
   function automatic longint now_ps();
-    return longint'($realtime * 1000.0);
+    real now_ns;
+
+    now_ns = $realtime;
+    return longint'(now_ns * 1000.0);
   endfunction
 
   function automatic int random_range(int low, int high);
@@ -602,6 +607,8 @@ module tonopah_src_tb;
   logic        ring_open_marker = 1'b0;
   int          ring_opens = 0;
   int          frame_bit_index = 0;
+  longint      frame_last_edge_ps = 0;
+  longint      ring_reset_start_ps = -1;
   event        frame_bit;
   event        frame_last_bit;
 
@@ -615,10 +622,15 @@ module tonopah_src_tb;
 
     ack_now = ring_stop_ack;
     if (checks_on && !rst_ring_n) begin
-      if (ring_out_frame !== 1'b0 || ring_out_data !== 1'b0)
-        fail("ring outputs high while rst_ring_n is low");
-      if (ack_now !== 1'b1)
-        fail("ring_stop_ack low while rst_ring_n is low");
+
+      // A reset asserted at this very edge may not have reached the outputs
+      // yet, as in hardware, so the check starts at the next edge
+      if (now_ps() != ring_reset_start_ps) begin
+        if (ring_out_frame !== 1'b0 || ring_out_data !== 1'b0)
+          fail("ring outputs high while rst_ring_n is low");
+        if (ack_now !== 1'b1)
+          fail("ring_stop_ack low while rst_ring_n is low");
+      end
     end else if (checks_on && ring_reset_seen) begin
       ring_reset_seen = 0;
     end else if (checks_on) begin
@@ -663,6 +675,8 @@ module tonopah_src_tb;
     ring_cut = 0;
     for (int i = 0; i < 48; i++) begin
       @(posedge clk_ring);
+      if (i == 47)
+        frame_last_edge_ps = now_ps();
 
       // Each bit driven here is sampled at the next edge. A bit 0 sampled
       // at or before the second edge after ring_stop_ack falls makes the
@@ -962,6 +976,7 @@ module tonopah_src_tb;
 
   task automatic pulse_ring_reset(input real width_ns);
     #(real'(random_range(100, 9000)) / 1000.0);
+    ring_reset_start_ps = now_ps();
     rst_ring_n = 1'b0;
     ring_reset_seen = 1;
     ring_cut = 1;
@@ -2297,6 +2312,7 @@ module tonopah_src_tb;
   // pulse_ring_reset at an exact time
   task automatic ring_reset_at(input real delay_ns, input real width_ns);
     #(delay_ns);
+    ring_reset_start_ps = now_ps();
     rst_ring_n = 1'b0;
     ring_reset_seen = 1;
     ring_cut = 1;
@@ -2483,32 +2499,65 @@ module tonopah_src_tb;
   // The synchronizer takes the next two clk_sample edges, so edge t is the
   // third. The west request is driven after edge t + offset - 1, so it is
   // first sampled at t + offset.
-  task automatic west_request_at(input int offset, output real raised_ns, output bit stopped_before);
-    real request_ns;
-    real period_ns;
-    int  edges;
+  //
+  // The rise is counted from the edge time that ring_frame records, because
+  // the simulator may hold that task for its delayed drives before
+  // frame_last_bit fires. A clk_sample edge in the same time step as the rise
+  // may or may not see it, since nothing orders the two clocks' events, so
+  // edge t is then either the one counted here or the next.
+  task automatic west_request_at(input int offset, output real raised_ns, output bit stopped,
+                                 output bit ambiguous);
+    longint request_ps;
+    longint first_ps;
+    int     edges;
 
     @(frame_last_bit);
-    request_ns = $realtime + 2.0 * real'(RING_PERIOD_PS) / 1000.0;
-    period_ns = real'(sample_period_ps) / 1000.0;
+    request_ps = frame_last_edge_ps + 2 * longint'(RING_PERIOD_PS);
     @(posedge clk_sample);
-    edges = int'($floor((request_ns - $realtime) / period_ns)) + 2 + offset;
-    repeat (edges) @(posedge clk_sample);
+    first_ps = now_ps();
+    edges = 0;
+    while (first_ps + longint'(edges) * sample_period_ps < request_ps)
+      edges++;
+    ambiguous = (first_ps + longint'(edges) * sample_period_ps == request_ps);
+    repeat (edges + 1 + offset) @(posedge clk_sample);
 
-    stopped_before = (smp_stop_ack === 1'b1);
-    raised_ns = $realtime - request_ns + real'(RING_PERIOD_PS) / 1000.0 + DRIVE_DELAY;
+    raised_ns = real'(now_ps() - request_ps + RING_PERIOD_PS) / 1000.0 + DRIVE_DELAY;
     smp_stop_req <= #(DRIVE_DELAY) 1'b1;
     west_request = 1;
+
+    // Acknowledge after edge t + offset - 1
+    #(DRIVE_DELAY);
+    stopped = (smp_stop_ack === 1'b1);
   endtask
+
+  // Mismatch at the ports for a west request first sampled at edge t + offset,
+  // or an empty string. The domain runs before each point, so a stop committed
+  // at t + 3 raises smp_stop_ack after edge t + 5, and a committed restart
+  // shows nothing there.
+  function automatic string hold_mismatch(input bit restart, input int offset, input bit held,
+                                          input bit stopped);
+    if (offset <= 3 && (held || (stopped && !restart)))
+      return "command committed after a west stop that reached it first";
+    if (offset > 3 && offset < 6 && !held)
+      return "SMP_BUSY low after a commit held by the west stop";
+    if (stopped != (!restart && offset >= 6))
+      return $sformatf("smp_stop_ack %b as the west request rose", stopped);
+    return "";
+  endfunction
 
   // A command, a west stop whose first high sample is at t + offset, a ring
   // reset in the stop, and a restart with a new setting before the request
   // falls
   task automatic hold_point(input logic [31:0] command, input int offset);
     string       point;
+    string       mismatch;
+    string       outcome;
+    string       reading;
     bit          restart;
-    bit          committed;
-    bit          stopped_before;
+    bit          stopped;
+    bit          ambiguous;
+    bit          late_fits;
+    int          effective;
     real         raised_ns;
     logic [31:0] status;
     int          field;
@@ -2522,7 +2571,7 @@ module tonopah_src_tb;
 
     fork
       ring_write(ADDR_COMMAND, command);
-      west_request_at(offset, raised_ns, stopped_before);
+      west_request_at(offset, raised_ns, stopped, ambiguous);
     join
     point = $sformatf("%s with the west request at t%s%0d, %0.1f ns after bit 47",
                       restart ? "restart" : "stop", (offset < 0) ? "" : "+", offset, raised_ns);
@@ -2538,17 +2587,28 @@ module tonopah_src_tb;
       fail($sformatf("STATUS %08h after the ring reset (%s)", status, point));
 
     // A command committed at t + 3 holds its acknowledge through the stop, so
-    // SMP_BUSY stays high. A restart to a running domain shows nothing once its
-    // handshake has ended, so the late point counts it from its timing.
-    committed = status[2] || (restart ? (offset == HOLD_LATE) : stopped_before);
-    if (offset <= 3 && committed)
-      fail($sformatf("command committed after a west stop that reached it first (%s)", point));
-    if (offset > 3 && offset < HOLD_LATE && !status[2])
-      fail($sformatf("STATUS %08h, SMP_BUSY low after a commit held by the west stop (%s)", status, point));
-    if (offset == HOLD_LATE && !committed)
-      fail($sformatf("command did not stop the domain before the west request (%s)", point));
-    $display("ring_hold: %s: command %s", point,
-             committed ? "committed" : (offset > 0) ? "captured and voided" : "not captured");
+    // SMP_BUSY stays high while the hold began inside the handshake. Where
+    // edge t may be one later, either reading of the offset is accepted.
+    mismatch = hold_mismatch(restart, offset, status[2], stopped);
+    late_fits = ambiguous && (hold_mismatch(restart, offset - 1, status[2], stopped) == "");
+    effective = (mismatch != "" && late_fits) ? offset - 1 : offset;
+    if (mismatch != "" && !late_fits)
+      fail($sformatf("%s (%s)", mismatch, point));
+    if (effective >= 4)
+      outcome = status[2] ? "committed" : "committed, handshake ended before the stop";
+    else if (effective > 0)
+      outcome = "captured and voided";
+    else
+      outcome = "not captured";
+    if (!ambiguous)
+      reading = "";
+    else if (mismatch == "" && late_fits)
+      reading = " (request rose at a clk_sample edge, either edge t fits)";
+    else if (effective != offset)
+      reading = " (request rose at a clk_sample edge, edge t was the next one)";
+    else
+      reading = " (request rose at a clk_sample edge, edge t was the one counted)";
+    $display("ring_hold: %s: command %s%s", point, outcome, reading);
 
     // A second command is ignored while the first is in flight, so the
     // restart follows its handshake
@@ -2576,16 +2636,16 @@ module tonopah_src_tb;
     if (status != 32'h0)
       fail($sformatf("STATUS %08h after the new restart (%s)", status, point));
 
-    if (committed)
+    if (effective >= 4)
       hold_committed++;
-    else if (offset > 0)
+    else if (effective > 0)
       hold_voided++;
     else
       hold_dropped++;
   endtask
 
   task automatic run_ring_hold();
-    int          offsets [9] = '{-2, -1, 0, 1, 2, 3, 4, 5, HOLD_LATE};
+    int          offsets [15] = '{-2, -1, 0, 1, 2, 3, 4, 5, 6, 8, 11, 14, 17, 20, HOLD_LATE};
     logic [31:0] commands [2] = '{SMP_STOP, SMP_RESTART};
     int          discard;
     int          overflow;

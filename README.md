@@ -101,9 +101,10 @@ Figures that rest on the SRAMs' typical-only timing model are estimates.
   the Gray bits inside the design.
 - `test=ring_hold` places the west request from the nominal clock periods,
   at one seed, and covers the sample domain only (the output domain has no
-  west request). Holds that begin after edge t + 5 but before the end of the
-  command's handshake, and a command written while another is in flight
-  during the hold, are not swept. A ring stop requested while the ring
+  west request). From edge t + 6 on, the end of the command's handshake is
+  not given in sample clocks, so a hold there is checked for the commit but
+  may or may not find `SMP_BUSY` held. A command written while another is in
+  flight during the hold is not swept. A ring stop requested while the ring
   domain is still opening with a frame running is not covered by any run.
 - The stop test's judgement of which words a sample stop loses uses the
   latency figures of specification 2.8; at DECIM fields 3 to 7 it is
