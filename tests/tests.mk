@@ -237,3 +237,26 @@ chip-readback:
 	  grep -E '^readback: ' $(MODEL_BUILD)/chip_$$corner.log | tail -n 1; \
 	done
 	set -o pipefail; python3 tests/handoff/readback_table.py --work $(MODEL_BUILD) | tee $(MODEL_BUILD)/readback.txt
+
+# ============================================================================
+# Bench over seeds and clock periods
+# ============================================================================
+
+# Sign-off runs the bench at one seed and the nominal clock periods. The
+# sweep takes the same runs to other seeds and sample clock periods on RTL.
+SWEEP_FAULT := tests/cases/held_command/domain_ctrl.sv
+
+.PHONY: bench-sweep bad-bench-sweep
+
+bench-sweep:
+	tests/bench_sweep/run_sweep.sh
+
+# The controller of 9593e0a commits a cancelled command's kind after a west
+# hold. The ring_hold run must fail on it for that reason alone.
+bad-bench-sweep:
+	@mkdir -p $(TESTS_BUILD)
+	@SUBSTITUTES=$(SWEEP_FAULT) SWEEP_BUILD=$(TESTS_BUILD)/bench_sweep_fault SWEEP_GROUPS=ring_hold:12.121:1-1 \
+	  tests/bench_sweep/run_sweep.sh > $(TESTS_BUILD)/bad_bench_sweep.out; \
+	status=$$?; tail -n 2 $(TESTS_BUILD)/bad_bench_sweep.out; \
+	[ $$status -ne 0 ] && grep -q '^SWEEP FAIL: 0 of 1 runs passed' $(TESTS_BUILD)/bad_bench_sweep.out \
+	  && grep -q '^FAIL ring_hold 12.121 1 BENCH FAIL at .*waiting for the new restart' $(TESTS_BUILD)/bad_bench_sweep.out
