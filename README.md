@@ -99,13 +99,26 @@ Figures that rest on the SRAMs' typical-only timing model are estimates.
   ports, so a commit that needs the request one target clock less still
   passes the bench. `make count-reset` runs on RTL alone, since it forces
   the Gray bits inside the design.
-- `test=ring_hold` places the west request from the nominal clock periods,
-  at one seed, and covers the sample domain only (the output domain has no
-  west request). From edge t + 6 on, the end of the command's handshake is
-  not given in sample clocks, so a hold there is checked for the commit but
-  may or may not find `SMP_BUSY` held. A command written while another is in
-  flight during the hold is not swept. A ring stop requested while the ring
-  domain is still opening with a frame running is not covered by any run.
+- `test=ring_hold` covers the sample domain only (the output domain has no
+  west request). Sign-off runs it at seed 1 and the nominal clocks, and
+  `make bench-sweep` at 30 seeds and five sample periods on RTL. From edge
+  t + 6 on, the end of the command's handshake is not given in sample
+  clocks, so a hold there is checked for the commit and its effect but may
+  or may not find `SMP_BUSY` held. Where the ring's request rises in the
+  same time step as a sample edge, either reading of edge t is accepted. In
+  the sweep that happened at 12 points, each at an offset where both
+  readings agree, so the branch that chooses between them has not run. A
+  command written while another is in flight during the hold is not swept.
+  A ring stop requested while the ring domain is still opening with a frame
+  running is not covered by any run.
+- The sample and output monitors of the bench check their domain's outputs
+  at a clock edge in the same time step as the domain's reset assertion,
+  which the ring monitor no longer does (run record R20). No run has hit
+  that instant.
+- `make bench-sweep` passes 310 of 312 runs. `test=resets` fails at a
+  15.0 ns sample clock with seeds 4 and 5 (no drops of both kinds before
+  the sample reset). That clock lies outside the specification, and the
+  cause was not traced further than the stimulus (run record R20).
 - The stop test's judgement of which words a sample stop loses uses the
   latency figures of specification 2.8; at DECIM fields 3 to 7 it is
   checked only by `test=settings`, whose segments end after every word is
@@ -140,6 +153,7 @@ project's sign-off tool, which judges every result.
 | `make model-test` | pytest of the reference model |
 | `make vectors` | regenerates `tests/cases/` from the model |
 | `make signoff` | rebuilds the flow from a clean checkout to GDS, runs the full sign-off (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) and then the project's own checks on the final database (floorplan and utilization, clock insertion and skew with the sign-off parasitics, the reset paths through asynchronous set and clear arcs, scan shift, netlist latency and four-state runs, spare cells, the hand-off models against sign-off, and every bad-input case) |
+| `make bench-sweep`, `make bad-bench-sweep` | the bench's runs on RTL at more seeds and sample clock periods than sign-off takes (`SWEEP_GROUPS` names them), and the same on the controller of commit 9593e0a, on which `test=ring_hold` must fail |
 | `make latency`, `make xprop`, `make count-reset` | the project's latency, four-state reset and drop count reset checks on RTL |
 | `make scan-shift`, `make latency-netlist`, `make xprop-netlist` | the same checks and the scan shift on a netlist written from `CHECK_DB` (default: the final database) |
 | `make clock-report` | insertion delay and skew at every corner, SRAM clock pins included |
