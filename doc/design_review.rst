@@ -376,8 +376,9 @@ found. The statuses give what the flow and its checks show.
      - medium
      - The spare flops are clocked, and the whole sign-off judges the rest.
      - sign-off
-     - R19 sign-off with the spares passed at commit 81286c0. The release
-       bars were not run on R19.
+     - R19 sign-off with the spares passed at commit 81286c0, and R20
+       sign-off from clean checkouts at 81286c0 and 15b34b8. The release
+       bars were not run on R19 or R20.
    * - SP-8
      - An ECO route of several hundred microns ending on a small spare gate
        can break the antenna rule after the base layers are frozen.
@@ -391,7 +392,7 @@ found. The statuses give what the flow and its checks show.
      - None. Neither the cell library nor the constraints set a fanout
        limit, and sign-off's slew and capacitance checks judge the net.
      - sign-off slew and capacitance
-     - 19 of 19 electrical items passed (R19). Slew, capacitance and
+     - 19 of 19 electrical items passed (R19, R20). Slew, capacitance and
        fanout passed in both modes at every corner.
    * - SP-10
      - The share is counted on about 65,000 logic cells, not the 38,000 of

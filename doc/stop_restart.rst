@@ -204,7 +204,10 @@ bench. The third row is sign-off's RTL run in run R19, on the RTL of commit
 81286c0, which voids a sample command captured before a west stop. The last
 two rows are sign-off's gate-level runs in R19, on the synthesized netlist
 and on the final netlist of the R19 layout, each from three random starts
-and from all ones, with equal results.
+and from all ones, with equal results. Run R20 repeated all three at commit
+15b34b8 from a clean checkout, with netlists equal to R19's and with the
+testbench of that commit, whose changes touch ``test=ring_hold``, the ring
+monitor and the bench's time function. They gave the same figures.
 
 ==============================  ==========  ======  =====  ======  ========  =========  =====  ===========
 Design                          Randomized  Clocks  Fixed  Clocks  Segments  Delivered  Gaps   Result

@@ -72,4 +72,7 @@ R19  31182d8  detail rt.                          0         0                   
 R19  31182d8  sign-off    +0.359  0       +0.062            0    79,126   0.812       ``19_held_command_repair.rst`` (slew and sample skew fail)
 R19  31182d8  ECO trial   +0.345          +0.070                                      ``19_held_command_repair.rst`` (ECO change of 81286c0, flow extr.)
 R19  81286c0  sign-off    +0.362  0       +0.063            0    79,103   0.812       ``19_held_command_repair.rst`` (signed off)
+R20  81286c0  sign-off    +0.362  0       +0.063            0    79,103   0.812       ``20_clean_signoff.rst`` (clean checkout, signed off)
+R20  5541cbd  bench swp.                                                            ``20_clean_signoff.rst`` (bench of 15b34b8, 310 of 312 runs)
+R20  15b34b8  sign-off    +0.362  0       +0.063            0    79,103   0.812       ``20_clean_signoff.rst`` (clean checkout, signed off)
 ===  =======  ==========  ======  ======  ======  ========  ===  =======  ==========  ==================================================

@@ -12,29 +12,31 @@ it. The block is one flat level, `tonopah_src`, in sky130hd with six
 
 ## State
 
-The block is signed off at commit 81286c0 (run R19,
-`runs/19_held_command_repair.rst`).
+The block is signed off at commit 15b34b8 (run R20,
+`runs/20_clean_signoff.rst`). A fresh clone of that commit with an empty
+build folder ran
 
     make signoff SIGNOFF_FLAGS=--record
 
-at that commit ended with
+which ended with
 
     SIGNOFF PASS tonopah_src: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
-and with every one of the project's own checks passed on the final database,
-whose picture is above. The clone that ran it had been built at commit
-31182d8, whose flow inputs differ only in the ECO stage's scripts and the
-bench list. Its content stamps reran synthesis, which gave the same netlist
-byte for byte, and the ECO stage and everything after it. The run took 1 h
-21 min. A second clone of 81286c0 with an empty build folder began the same
-command at 21:16 UTC. At this commit its databases equal those of R19 byte
-for byte up to global route, and it has not finished.
+and with every one of the project's own checks passed on the final
+database, whose picture is above. Its databases equal those of run R19 by
+md5, so the figures below are R19's and R20's alike. The same command on a
+fresh clone of commit 81286c0, whose flow inputs are those of 15b34b8, also
+passed (R20). Later commits change the documents, the run records and the
+bench sweep, which is no part of sign-off.
 
 The RTL differs from release 1.1 in the sample command controller. A
 `smp_stop_req` hold between a ring command's capture and its commit voids
 the capture, and the command is captured again at the first edge after the
 hold (Block Specification, section 4.2). `test=ring_hold` fails on the
-earlier controller and passes now. The ECO stage moves the branches of a
+earlier controller and passes now. Since commit 15b34b8 that run places
+the west request from the ring edge that raises the command's request,
+where it had used an estimate 0.4 ns late, and sweeps holds to edge t + 20
+(run record R20). The ECO stage moves the branches of a
 tap group that the router led round a bank onto an earlier tap, and moves a
 repeater that drives a slew violator back onto the line between its driver
 and its loads.
@@ -51,33 +53,33 @@ Figures that rest on the SRAMs' typical-only timing model are estimates.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Input throughput | 330 MS/s | 330.006 MS/s | R19 sign-off, bench `test=workload` on RTL | met |
-| Output throughput | 165 MS/s | 165.003 MS/s | R19 sign-off, bench `test=workload` on RTL | met |
-| Stop/restart test | 40 randomized events in under 50,000 clocks | 48 randomized events in 19,859 clocks at seed 1, with 35 fixed events counted apart (25,050 clocks) | bench `test=stops` on RTL, and on the synthesized and R19 final netlists from three random starts and all ones (R19 sign-off, gatesim) | met |
-| Wideband latency | fixed, at most 18 clocks | 12 clocks at D = 2 and 4 | `make latency` on RTL (CI), `latency-netlist` on the R19 final netlist | met |
-| Control outputs after reset | never unknown | no unknown over 14,615 cycles | `make xprop` (CI), `xprop-netlist` on the R19 final netlist | met |
-| Scan shift | every chain | 10 chains, 7,466 flops, every chain shifts | `scan-shift` on the R19 final netlist | met |
-| Coverage | 90% of lines and branches | 100% and 100% | R19 sign-off | met |
-| Mutants | sign-off bars | 90.0% of all, 85.0% of control | R19 sign-off | met |
-| Equivalence, structure | proved, clean | 6/6, 6/6 | R19 sign-off | met |
-| Crossings | every crossing listed | 14/14 | R19 sign-off | met |
-| Reset paths through set and clear arcs | constraints' bounds | every bound met at ss, tt and ff; least slack +1.078 ns (ring reset into the output command synchronizer, at ss) | `reset-paths` on the R19 final database with sign-off's SPEF | met |
-| Utilization at start | 45% | 45.0% at the floorplan, 48.8% final | R8 floorplan, R19 `floorplan-check-final` | met |
-| Setup at ss with OCV | 0 ns slack | +0.362 ns | R19 sign-off | met |
-| Hold at ss and ff | 0 ns slack | +0.063 ns at ff | R19 sign-off | met |
-| Recovery and removal | met at both corners | recovery +4.762 ns at ss, removal +0.113 ns at ff (worst reset pins) | R19 final database with sign-off's SPEF (Integration Notes 9) | met |
-| Half-cycle SRAM read | met at ss | +2.983 ns at ss (estimate) | R19 final database with sign-off's SPEF | met |
-| Insertion delay | 3.5 / 3.0 / 3.0 ns | 3.372 / 1.839 / 1.555 ns at ss (estimate) | R19 `clock-report-final` on the sign-off SPEF | met |
-| Skew | 0.6 ns | 0.576 / 0.150 / 0.197 ns at ss (estimate) | R19 `clock-report-final` | met |
-| Clock pin slew | sign-off limit 150 ps | 105.0 ps at tt | R19 sign-off | met |
-| Slew and capacitance | sign-off limits | none over, 19 of 19 items | R19 sign-off | met |
-| Routing | no violation, open or short | none; 3,462 mm of wire | R19 sign-off | met |
-| Antennas | none | none | R19 sign-off | met |
-| DRC and LVS | clean | clean | R19 sign-off | met |
-| Static IR drop | 3% a rail, SRAMs at 6 mW | 0.47% (8.5 mV) | R19 sign-off | met |
-| Outline | at most 4,143,000 um2 | 4,142,933 um2 (2,863.04 by 1,447.04 um) | R19 sign-off | met |
-| Spare cells | specification 6.6 | 137 clusters, 1,370 spares (2.03% of logic cells), every logic cell within 141.5 um | R19 `spare-check-final` | met |
-| Power | reported | 129.9 mW in the workload (estimate) | R19 sign-off | reported |
+| Input throughput | 330 MS/s | 330.006 MS/s | R20 sign-off, bench `test=workload` on RTL | met |
+| Output throughput | 165 MS/s | 165.003 MS/s | R20 sign-off, bench `test=workload` on RTL | met |
+| Stop/restart test | 40 randomized events in under 50,000 clocks | 48 randomized events in 19,859 clocks at seed 1, with 35 fixed events counted apart (25,050 clocks) | bench `test=stops` on RTL, and on the synthesized and R20 final netlists from three random starts and all ones (R20 sign-off, gatesim) | met |
+| Wideband latency | fixed, at most 18 clocks | 12 clocks at D = 2 and 4 | `make latency` on RTL (CI), `latency-netlist` on the R20 final netlist | met |
+| Control outputs after reset | never unknown | no unknown over 14,615 cycles | `make xprop` (CI), `xprop-netlist` on the R20 final netlist | met |
+| Scan shift | every chain | 10 chains, 7,466 flops, every chain shifts | `scan-shift` on the R20 final netlist | met |
+| Coverage | 90% of lines and branches | 100% and 100% | R20 sign-off | met |
+| Mutants | sign-off bars | 90.0% of all, 85.0% of control | R20 sign-off | met |
+| Equivalence, structure | proved, clean | 6/6, 6/6 | R20 sign-off | met |
+| Crossings | every crossing listed | 14/14 | R20 sign-off | met |
+| Reset paths through set and clear arcs | constraints' bounds | every bound met at ss, tt and ff; least slack +1.078 ns (ring reset into the output command synchronizer, at ss) | `reset-paths-final` on the R20 final database with sign-off's SPEF | met |
+| Utilization at start | 45% | 45.0% at the floorplan, 48.8% final | R8 floorplan, R20 `floorplan-check-final` | met |
+| Setup at ss with OCV | 0 ns slack | +0.362 ns | R20 sign-off | met |
+| Hold at ss and ff | 0 ns slack | +0.063 ns at ff | R20 sign-off | met |
+| Recovery and removal | met at both corners | recovery +4.762 ns at ss, removal +0.113 ns at ff (worst reset pins) | R19 final database, equal to R20's, with sign-off's SPEF (Integration Notes 9) | met |
+| Half-cycle SRAM read | met at ss | +2.983 ns at ss (estimate) | R19 final database, equal to R20's, with sign-off's SPEF | met |
+| Insertion delay | 3.5 / 3.0 / 3.0 ns | 3.372 / 1.839 / 1.555 ns at ss (estimate) | R20 `clock-report-final` on the sign-off SPEF | met |
+| Skew | 0.6 ns | 0.576 / 0.150 / 0.197 ns at ss (estimate) | R20 `clock-report-final` | met |
+| Clock pin slew | sign-off limit 150 ps | 105.0 ps at tt | R20 sign-off | met |
+| Slew and capacitance | sign-off limits | none over, 19 of 19 items | R20 sign-off | met |
+| Routing | no violation, open or short | none; 3,462 mm of wire | R20 sign-off | met |
+| Antennas | none | none | R20 sign-off | met |
+| DRC and LVS | clean | clean | R20 sign-off | met |
+| Static IR drop | 3% a rail, SRAMs at 6 mW | 0.47% (8.5 mV) | R20 sign-off | met |
+| Outline | at most 4,143,000 um2 | 4,142,933 um2 (2,863.04 by 1,447.04 um) | R20 sign-off | met |
+| Spare cells | specification 6.6 | 137 clusters, 1,370 spares (2.03% of logic cells), every logic cell within 141.5 um | R20 `spare-check-final` | met |
+| Power | reported | 129.9 mW in the workload (estimate) | R20 sign-off | reported |
 
 ## Open
 
