@@ -200,23 +200,20 @@ testbench accepted as missing. The first row is ``signoff run
 signoff/tonopah_src.toml --only bench`` at commit 0475fd4, whose RTL is that
 of release 1.0. The second row is the same testbench on the RTL files of
 commit cad5415, built by Verilator with the options of the sign-off tool's
-bench. The third row is sign-off's RTL run in run R19, on the RTL of commit
-81286c0, which voids a sample command captured before a west stop. The last
-two rows are sign-off's gate-level runs in R19, on the synthesized netlist
-and on the final netlist of the R19 layout, each from three random starts
-and from all ones, with equal results. Run R20 repeated all three at commit
-15b34b8 from a clean checkout, with netlists equal to R19's and with the
-testbench of that commit, whose changes touch ``test=ring_hold``, the ring
-monitor and the bench's time function. They gave the same figures.
+bench. The third row is sign-off's RTL run in run R20, on the RTL of commit
+15b34b8, which voids a sample command captured before a west stop. The last
+two rows are sign-off's gate-level runs in R20, on the synthesized netlist
+and on the final netlist of the R20 layout, each from three random starts
+and from all ones, with equal results.
 
 ==============================  ==========  ======  =====  ======  ========  =========  =====  ===========
 Design                          Randomized  Clocks  Fixed  Clocks  Segments  Delivered  Gaps   Result
 ==============================  ==========  ======  =====  ======  ========  =========  =====  ===========
 RTL of release 1.0              48          27,305  35     25,137  45        5,820      1,733  pass
 RTL of commit cad5415           48          19,859  35     25,050  49        5,162      690    pass
-RTL of commit 81286c0           48          19,859  35     25,050  49        5,159      690    pass
-Synthesized netlist, R19        48          19,859  35     25,050  49        5,159      690    pass
-Final netlist, R19 layout       48          19,859  35     25,050  49        5,159      690    pass
+RTL of commit 15b34b8           48          19,859  35     25,050  49        5,159      690    pass
+Synthesized netlist, R20        48          19,859  35     25,050  49        5,159      690    pass
+Final netlist, R20 layout       48          19,859  35     25,050  49        5,159      690    pass
 ==============================  ==========  ======  =====  ======  ========  =========  =====  ===========
 
 The words in gaps are the words that the flush table allows to be lost:
@@ -245,10 +242,10 @@ falls 17 clocks after the frame, in keeping with the later commit of ring
 commands in that RTL. The test meets the specification's
 limits on RTL: 48 randomized events against at least 40, in 27,305 sample
 clocks on the RTL of release 1.0 and 19,859 on that of commit cad5415,
-against under 50,000. The RTL of commit 81286c0 draws the same events as
+against under 50,000. The RTL of commit 15b34b8 draws the same events as
 that of commit cad5415 and delivers three words fewer, and the synthesized
-and final netlists of R19 give the same figures as the RTL of commit
-81286c0.
+and final netlists of R20 give the same figures as the RTL of commit
+15b34b8.
 
 5 Not Covered
 =============

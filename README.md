@@ -12,32 +12,26 @@ it. The block is one flat level, `tonopah_src`, in sky130hd with six
 
 ## State
 
-The block is signed off at commit 15b34b8 (run R20,
-`runs/20_clean_signoff.rst`). A fresh clone of that commit with an empty
-build folder ran
+The block is signed off at commit 15b34b8 (run R20). A clean checkout of
+that commit rebuilds the result with
 
     make signoff SIGNOFF_FLAGS=--record
 
-which ended with
+which ends with
 
     SIGNOFF PASS tonopah_src: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
 and with every one of the project's own checks passed on the final
-database, whose picture is above. Its databases equal those of run R19 by
-md5, so the figures below are R19's and R20's alike. The same command on a
-fresh clone of commit 81286c0, whose flow inputs are those of 15b34b8, also
-passed (R20). Later commits change the documents, the run records and the
-bench sweep, which is no part of sign-off.
+database, whose picture is above. Later commits change only the documents,
+the run records and the bench sweep, which is no part of sign-off.
 
-The RTL differs from release 1.1 in the sample command controller. A
-`smp_stop_req` hold between a ring command's capture and its commit voids
-the capture, and the command is captured again at the first edge after the
-hold (Block Specification, section 4.2). `test=ring_hold` fails on the
-earlier controller and passes now. Since commit 15b34b8 that run places
+The sample command controller voids a capture that a `smp_stop_req` hold
+separates from its commit, and captures the command again at the first edge
+after the hold (Block Specification, section 4.2). `test=ring_hold` places
 the west request from the ring edge that raises the command's request,
-where it had used an estimate 0.4 ns late, and sweeps holds to edge t + 20
-(run record R20). The ECO stage moves the branches of a
-tap group that the router led round a bank onto an earlier tap, and moves a
+sweeps holds from edge t - 2 to t + 20 and t + 40, and fails on the
+controller of commit 9593e0a. The ECO stage moves the branches of a tap
+group that the router led round a bank onto an earlier tap, and moves a
 repeater that drives a slew violator back onto the line between its driver
 and its loads.
 
