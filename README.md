@@ -79,14 +79,14 @@ Figures that rest on the SRAMs' typical-only timing model are estimates.
 
 - The sample tree's spread: 0.576 ns at ss on the sign-off parasitics, 24 ps
   inside the 0.6 ns limit, against the aim of about 0.5 ns. Before the ECO
-  stage it was 0.749 ns with the derate, because the detailed router led one
-  tap net round bank 2 (run record R19). The ECO stage moved that tap's two
-  branches to earlier taps. The tap drops through the 40 um gaps between the
+  stage it is 0.749 ns with the derate, because the detailed router leads
+  one tap net round bank 2 (run record R19), and the ECO stage moves that
+  tap's two branches to earlier taps. The tap drops through the 40 um gaps between the
   banks stay the tree's weak point: a gap that several drops share can be
   full at detailed route, which global route does not show. The candidate
   tree change `flow/candidates/sample_tree_tap_rule.patch` (run record R18,
-  applies at commit a1a1fa1 and at 81286c0, not in the flow) sends more
-  drops through the same gap on R19's placement and was not taken.
+  applies at commits a1a1fa1 and 15b34b8, not in the flow) sends more
+  drops through the same gap on the placement of 15b34b8 and was not taken.
 - The spare-cell review cases that the plan accepts (design review
   section 4).
 - `test=ring_reset` checks that a command under a ring reset either commits
